@@ -27,3 +27,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.020]
+
+# Outline at RTL freeze: 189.216 x 129.060 um, sized for 63 % utilization
+# from the frozen RTL's synthesis; the margin covers grid snapping only
+
+[[goal]]
+figure = "die_area_um2"
+max = 24500

@@ -78,3 +78,11 @@ max = 0
 [[goal]]
 figure = "bench_active_streams"          # the workload drives every stream
 min = 768
+
+# Outline at RTL freeze: 595.296 x 294.570 um, two rows of three partitions
+# at 63 % utilization, 12 um channels and the spine; the margin covers grid
+# snapping only
+
+[[goal]]
+figure = "die_area_um2"
+max = 176000
