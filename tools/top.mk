@@ -7,8 +7,14 @@ TOP_LAYOUT_ENV    = LEVEL=downlink_synth RESULTS=$(BUILD)/downlink_synth PLATFOR
                     THREADS=$(call layout_threads,downlink_synth) SDC=$(call SDC_FUNC,downlink_synth) \
                     LAYOUT_HOOKS=$(LAYOUT_HOOKS) TOP_LAYOUT_HOOKS=$(TOP_LAYOUT_HOOKS)
 
-# The top builds its own clock trunk and routes the partition branches, so
-# these explicit rules take the place of the pattern rules for its level.
+# The top stitches its scan chains at placement, builds its own clock trunk
+# and routes the partition branches, so these explicit rules take the place
+# of the pattern rules for its level.
+$(BUILD)/downlink_synth/place.odb: $(BUILD)/downlink_synth/place.sha
+	rm -f $(@D)/place.time
+	$(TOP_LAYOUT_ENV) $(TIMED) $(@D)/place.time laypnr -exit flow/downlink_synth/place.tcl > $(@D)/place.log 2>&1 \
+	  || { tail -20 $(@D)/place.log; exit 1; }
+
 $(BUILD)/downlink_synth/cts.odb: $(BUILD)/downlink_synth/cts.sha
 	rm -f $(@D)/cts.time
 	$(TOP_LAYOUT_ENV) $(TIMED) $(@D)/cts.time laypnr -exit flow/downlink_synth/cts.tcl > $(@D)/cts.log 2>&1 \

@@ -9,6 +9,12 @@ proc close_reachable_ends {} {
   set_opt_config -close_reachable 1
 }
 
+# laypnr weighs area against slack at a fixed rate; on the top, whose spine
+# is mostly free, a percent of the period is worth more area than that.
+proc weigh_area_per_period {ratio} {
+  set_opt_config -area_per_period $ratio
+}
+
 # ---------------------------------------------------------------- trunk layers
 # Nets whose wires leave the layers that set_net_routing gave them, from
 # report_net_routing, which marks each such net off_layers.
