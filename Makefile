@@ -145,15 +145,19 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/common/stream_gds.py
 	  -rd platform=$(PLATFORM_DIR) -rd macros="$(MACROS)" > $(BUILD)/$*/gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/gds.log; rm -f $@; exit 1; }
 
-# ---------------------------------------------------------------- top level after placement
-# The clock and routing stages of the top run the level's own scripts, with
-# the partition's timing views among their inputs, so that a new view of the
-# partition rebuilds the trunk and the balance of the top's registers. The
-# top's scan chains take their lengths from the partition's chain table.
+# ---------------------------------------------------------------- top level from placement
+# The placement, clock and routing stages of the top run the level's own
+# scripts, with the partition's timing views among their inputs, so that a
+# new view of the partition rebuilds the trunk and the balance of the top's
+# registers. The top's scan chains are stitched at placement and take their
+# lengths from the partition's chain table.
 TOP_VIEWS      = $(BUILD)/beam_pair/views/SS.lib $(BUILD)/beam_pair/views/FF.lib
 TOP_CHAINS     = $(BUILD)/beam_pair/scan_chains.tsv
+FLOW_TOP_PLACE = $(FLOW_SETUP) $(addprefix flow/common/,scenes.tcl scan_chains.tcl clock_nets.tcl) \
+                 $(addprefix flow/downlink_synth/,config.tcl finish.tcl scan_chains.tcl place.tcl) \
+                 $(LAYOUT_HOOKS) $(TOP_LAYOUT_HOOKS)
 FLOW_TOP_CTS   = $(FLOW_SETUP) $(addprefix flow/common/,scenes.tcl floorplan_helpers.tcl scan_chains.tcl clock_nets.tcl) \
-                 $(addprefix flow/downlink_synth/,config.tcl finish.tcl clock_trunk.tcl scan_chains.tcl cts.tcl) \
+                 $(addprefix flow/downlink_synth/,config.tcl finish.tcl clock_trunk.tcl cts.tcl) \
                  $(LAYOUT_HOOKS) $(TOP_LAYOUT_HOOKS)
 FLOW_TOP_ROUTE = $(FLOW_SETUP) $(addprefix flow/common/,scenes.tcl clock_nets.tcl) \
                  $(addprefix flow/downlink_synth/,config.tcl finish.tcl route.tcl) \
@@ -161,8 +165,11 @@ FLOW_TOP_ROUTE = $(FLOW_SETUP) $(addprefix flow/common/,scenes.tcl clock_nets.tc
 
 $(BUILD)/beam_pair/views/FF.lib $(TOP_CHAINS): $(BUILD)/beam_pair/views/abstract.lef ;
 
-$(BUILD)/downlink_synth/cts.sha: $(BUILD)/downlink_synth/place.odb $(TOP_VIEWS) $(TOP_CHAINS) FORCE
-	$(call stamp,$@,$< $(call SDC_MODES,downlink_synth) $(TOP_VIEWS) $(TOP_CHAINS) $(FLOW_TOP_CTS))
+$(BUILD)/downlink_synth/place.sha: $(BUILD)/downlink_synth/floorplan.odb $(downlink_synth_LIBS) $(TOP_CHAINS) FORCE
+	$(call stamp,$@,$< $(call SDC_FUNC,downlink_synth) $(downlink_synth_LIBS) $(TOP_CHAINS) $(FLOW_TOP_PLACE))
+
+$(BUILD)/downlink_synth/cts.sha: $(BUILD)/downlink_synth/place.odb $(TOP_VIEWS) FORCE
+	$(call stamp,$@,$< $(call SDC_MODES,downlink_synth) $(TOP_VIEWS) $(FLOW_TOP_CTS))
 
 $(BUILD)/downlink_synth/route.sha: $(BUILD)/downlink_synth/cts.odb FORCE
 	$(call stamp,$@,$< $(call SDC_MODES,downlink_synth) $(TOP_VIEWS) $(FLOW_TOP_ROUTE))

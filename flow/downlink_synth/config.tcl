@@ -55,6 +55,7 @@ set RESERVED_TRACKS    {M7 4 0}
 # ---------------------------------------------------------------- placement
 # The spine holds the top's logic at low density for the buses that cross it.
 set PLACE_DENSITY    0.40
+set AREA_PER_PERIOD  20
 
 # ---------------------------------------------------------------- outline
 # Die and core of the top in microns, {die_w die_h core_x core_y core_w core_h},

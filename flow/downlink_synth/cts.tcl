@@ -11,21 +11,11 @@ source $FLOW_DIR/scan_chains.tcl
 source $FLOW_DIR/clock_nets.tcl
 source $FLOW_DIR/../$LEVEL/finish.tcl
 source $FLOW_DIR/../$LEVEL/clock_trunk.tcl
-source $FLOW_DIR/../$LEVEL/scan_chains.tcl
 load_scenes place
 
 apply_cell_padding
 apply_routing_layers
 set block [ord::get_db_block]
-
-# ---------------------------------------------------------------- scan chains
-stitch_top_chains $SCAN_CHAINS $SCAN_IN_PORT $SCAN_OUT_PORT $PARTITION_PATTERN \
-  $BUILD_DIR/$PARTITION/scan_chains.tsv $SYNC_FIRST_STAGE pclk clk $LOCKUP_LATCH $SCAN_COLUMN \
-  $RESULTS/scan_chains
-for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
-  set port [$block findBTerm "$SCAN_IN_PORT\[$chain\]"]
-  insert_buffer -buffer_cell $SCAN_PORT_BUFFER -net [[$port getNet] getName] -buffer_name scan_in_buffer
-}
 
 # ---------------------------------------------------------------- scan enable
 estimate_parasitics -placement

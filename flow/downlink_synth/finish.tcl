@@ -22,7 +22,6 @@ set SCAN_CHAINS       8
 set SCAN_IN_PORT      scan_in
 set SCAN_OUT_PORT     scan_out
 set SCAN_COLUMN       2.7
-set SCAN_PORT_BUFFER  BUFx3_ASAP7_75t_SL
 set SYNC_FIRST_STAGE  {_sync\.stage1}
 set LOCKUP_LATCH      DLLx1_ASAP7_75t_R
 
