@@ -15,12 +15,20 @@ and via of a trunk net must lie on the trunk layers, except the stack down
 to a cell pin, which must stay within the footprint of a cell on that net
 (grown by --access-um). Exit status 1 when a trunk shape breaks that rule,
 or when a corner's insertion delay or clock-pin slew is over its limit.
+
+"check_clock_layers.py report" writes the hand-off report of several levels
+at once: every trunk net with its wire length by layer, the shapes off its
+trunk layers, the cells that carry placement padding, the commit and the
+layouts read. It exits 1 when any level has a trunk shape off its layers.
 """
 
 import argparse
 import csv
+import hashlib
 import re
+import subprocess
 import sys
+import time
 from pathlib import Path
 
 PROPAGATING = [(re.compile(r"^(BUF|HB|INV)"), "A", "Y"), (re.compile(r"^ICG"), "CLK", "GCLK")]
@@ -167,6 +175,185 @@ def check_layers(trunk, net_table, parts, vias, allowed, access):
     return faults, stubs, trunk_wire
 
 
+# ---------------------------------------------------------------- hand-off report
+
+PADDED_PIN_COUNT = 5
+RULE = ("Clock nets above the leaf buffers run on their level's trunk layers (M5 and M6 in the partition, "
+        "M6 and M7 at the top). A shape below them passes only as the stack to a pin of a cell on that net, "
+        "inside the cell's footprint grown by {access} um.")
+PADDING_RULE = (f"Every core cell with {PADDED_PIN_COUNT} or more signal and clock pins gets one site of "
+                "padding on each side in placement and legalization.")
+
+
+def lef_masters(paths):
+    """{master: (class, signal and clock pin count)} from LEF files."""
+    masters = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for name, body in re.findall(r"^MACRO (\S+)\s*\n(.*?)^END \1", text, re.M | re.S):
+            kind = re.search(r"^\s*CLASS\s+([^;]+?)\s*;", body, re.M)
+            pins = re.findall(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1", body, re.M | re.S)
+            signal = sum(1 for _, pin in pins if not re.search(r"USE\s+(POWER|GROUND)\b", pin))
+            masters[name] = (kind.group(1) if kind else "", signal)
+    return masters
+
+
+def checkout():
+    """Commit of the checkout and whether tracked files differ from it."""
+    try:
+        head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                                 capture_output=True, text=True, check=True).stdout.splitlines()
+    except (OSError, subprocess.CalledProcessError) as error:
+        sys.exit(f"report: no commit to state ({error})")
+    state = f"dirty, {len(changed)} tracked files changed" if changed else "clean"
+    return head, state
+
+
+def layout_lines(level, def_file, odb_file):
+    digest = hashlib.sha256(Path(def_file).read_bytes()).hexdigest()
+    stamp = time.strftime("%Y-%m-%d %H:%M", time.localtime(Path(def_file).stat().st_mtime))
+    lines = [f"  {level:16s} {def_file}  {Path(def_file).stat().st_size:,} bytes  written {stamp}  sha256 {digest[:16]}"]
+    if odb_file:
+        if not Path(odb_file).exists():
+            sys.exit(f"report: no database {odb_file}")
+        lines.append(f"  {'':16s} {odb_file}  {Path(odb_file).stat().st_size:,} bytes (the DEF is read)")
+    return lines
+
+
+def net_layers(shapes, vias):
+    """Wire length by layer and via count of one net's shapes."""
+    lengths, cuts = {}, 0
+    for kind, layers, x0, y0, x1, y1 in shapes:
+        if kind == "wire":
+            layer = next(iter(layers))
+            lengths[layer] = lengths.get(layer, 0.0) + (x1 - x0) + (y1 - y0)
+        elif kind.startswith("via"):
+            cuts += 1
+    return lengths, cuts
+
+
+def padding_gaps(parts, masters, site):
+    """Padded instances, and those with less than one free site beside them."""
+    rows = {}
+    padded = []
+    for name, (master, x0, y0, x1, y1) in parts.items():
+        kind, signal = masters.get(master, ("", 0))
+        if kind.endswith("SPACER"):
+            continue
+        for row in range(round(y0 / 0.27), max(round(y1 / 0.27), round(y0 / 0.27) + 1)):
+            rows.setdefault(row, []).append((x0, x1, name, kind))
+        if kind == "CORE" and signal >= PADDED_PIN_COUNT:
+            padded.append(name)
+    close = {"cell": 0, "tap or end cell": 0, "macro or block": 0}
+    padded_set = set(padded)
+    for row in rows.values():
+        row.sort()
+        for (ax0, ax1, a, akind), (bx0, bx1, b, bkind) in zip(row, row[1:]):
+            need = site * ((a in padded_set) + (b in padded_set))
+            if not need or bx0 - ax1 >= need - 1e-6:
+                continue
+            other = bkind if a in padded_set else akind
+            if other in ("CORE", "CORE TIEHIGH", "CORE TIELOW"):
+                close["cell"] += 1
+            elif other.startswith(("CORE", "ENDCAP")):
+                close["tap or end cell"] += 1
+            else:
+                close["macro or block"] += 1
+    return padded, close
+
+
+def report(argv):
+    parser = argparse.ArgumentParser(prog="check_clock_layers.py report",
+                                     description="clock-tree layer report of the final layouts")
+    parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("NAME", "DEF", "LAYERS"))
+    parser.add_argument("--odb", action="append", default=[], metavar="NAME=ODB", help="database beside a level's DEF")
+    parser.add_argument("--lef", action="append", default=[], help="technology, cell, macro and block LEF files")
+    parser.add_argument("--clock-port", default="clk")
+    parser.add_argument("--access-um", type=float, default=0.3)
+    parser.add_argument("--site-um", type=float, default=0.054)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args(argv)
+
+    odbs = dict(item.split("=", 1) for item in args.odb)
+    sizes, lef_via_layers = lef_data(args.lef)
+    masters = lef_masters(args.lef)
+    head, state = checkout()
+    lines = ["Clock-tree layer report", "=======================", "",
+             "Rule     " + RULE.format(access=args.access_um),
+             "Padding  " + PADDING_RULE,
+             f"Commit   {head} ({state})",
+             f"Run      {time.strftime('%Y-%m-%d %H:%M')}", "Layouts"]
+    for name, def_file, _ in args.level:
+        lines += layout_lines(name, def_file, odbs.get(name))
+
+    summary, padding, failed = [], [], False
+    for number, (name, def_file, layer_list) in enumerate(args.level, 1):
+        text = Path(def_file).read_text()
+        scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        vias = dict(lef_via_layers)
+        vias.update(def_vias(text))
+        parts = components(text, scale, sizes)
+        unknown = sorted({master for master, *_ in parts.values() if master not in sizes})
+        if unknown:
+            sys.exit(f"report: {name}: no LEF size for {len(unknown)} masters, first {unknown[0]}")
+        net_table = nets(text, scale)
+        trunk, leaf = clock_network(args.clock_port, net_table, parts)
+        allowed = set(layer_list.split(","))
+
+        rows, used = [], set()
+        for net in sorted(trunk):
+            faults, stubs, _ = check_layers([net], net_table, parts, vias, allowed, args.access_um)
+            lengths, cuts = net_layers(net_table[net][1], vias)
+            used |= set(lengths)
+            rows.append((net, lengths, cuts, len(stubs), faults))
+        layers = sorted(used, key=lambda layer: int(layer[1:]))
+        total = {layer: sum(row[1].get(layer, 0.0) for row in rows) for layer in layers}
+        faults = [fault for row in rows for fault in row[4]]
+        verdict = "FAIL" if faults else "PASS"
+        failed |= bool(faults)
+        stubs = sum(row[3] for row in rows)
+        summary.append(f"  {name:16s} {'/'.join(sorted(allowed)):6s} {len(rows):6d} {len(leaf):6d} "
+                       f"{sum(total.values()):10.1f} {stubs:8d} {len(faults):7d}  {verdict}")
+
+        lines += ["", f"{number} {name}, trunk layers {' and '.join(sorted(allowed))}", "-" * 40,
+                  f"{len(rows)} clock nets above the leaf buffers and {len(leaf)} leaf nets, traced from port "
+                  f"{args.clock_port}.",
+                  "Wire length in um by layer; access counts the shapes below the trunk layers inside a cell's "
+                  "footprint, off counts every other shape off the trunk layers.", ""]
+        header = f"{'net':40s} " + " ".join(f"{layer:>9s}" for layer in layers) + f" {'vias':>6s} {'access':>7s} {'off':>5s}"
+        lines += [header, "-" * len(header)]
+        for net, lengths, cuts, access, net_faults in rows:
+            lines.append(f"{net:40s} " + " ".join(f"{lengths.get(layer, 0.0):9.1f}" for layer in layers)
+                         + f" {cuts:6d} {access:7d} {len(net_faults):5d}")
+        lines.append(f"{'all':40s} " + " ".join(f"{total[layer]:9.1f}" for layer in layers)
+                     + f" {sum(row[2] for row in rows):6d} {stubs:7d} {len(faults):5d}")
+        for net, kind, on, x0, y0, x1, y1 in faults:
+            lines.append(f"  off trunk: {net} {kind} on {on} ({x0:.3f}, {y0:.3f}) ({x1:.3f}, {y1:.3f})")
+
+        padded, close = padding_gaps(parts, masters, args.site_um)
+        cells = sum(1 for master, *_ in parts.values() if masters.get(master, ("",))[0] == "CORE")
+        kinds = sorted({parts[inst][0] for inst in padded})
+        padding.append(f"  {name:16s} {len(kinds):8d} {len(padded):8,d} {cells:8,d} "
+                       + " ".join(f"{close[key]:8d}" for key in close))
+
+    lines += ["", f"{len(args.level) + 1} Cell padding", "-" * 40, PADDING_RULE,
+              "Counted from the DEF: core cells whose LEF master has five or more pins other than supplies. "
+              "Close counts the neighbours of padded cells with less free space between them than their padding "
+              "(one site for each padded cell of the pair), by the kind of neighbour. The padding is a placement "
+              "setting and is not kept in the layout, so the spaces are its trace.", "",
+              f"  {'level':16s} {'masters':>8s} {'padded':>8s} {'cells':>8s} {'cell':>8s} {'tap':>8s} {'macro':>8s}"]
+    lines += padding
+    lines += ["", "Verdict", "-------",
+              f"  {'level':16s} {'layers':6s} {'trunk':>6s} {'leaf':>6s} {'wire_um':>10s} {'access':>8s} {'off':>7s}"]
+    lines += summary
+    lines.append(f"clock-tree layers: {'FAIL' if failed else 'PASS'}")
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print("\n".join(summary))
+    print(f"clock-tree layers: {'FAIL' if failed else 'PASS'}, report in {args.out}")
+    return 1 if failed else 0
+
+
 # ---------------------------------------------------------------- insertion delay
 
 def read_corners(folder, corners):
@@ -276,4 +463,6 @@ def main():
 
 
 if __name__ == "__main__":
+    if sys.argv[1:2] == ["report"]:
+        sys.exit(report(sys.argv[2:]))
     main()
