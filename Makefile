@@ -282,16 +282,43 @@ own-checks:
 
 # ---------------------------------------------------------------- sign-off
 # Every level from its sources to GDS, then the sign-off command on each
-# level, the partition first, and the project's own checks. Each step runs
-# whatever the one before it gave, and the target fails if any of them did.
-SIGNOFF_JOBS ?= 8
+# level, the partition first, and the project's own checks. The top is laid
+# out while the partition's sign-off runs, which leaves one whole sign-off at
+# a time. Each step runs whatever the one before it gave, and the target
+# fails if any of them did.
+SIGNOFF_JOBS     ?= 8
+TOP_SIGNOFF_JOBS ?= 12
 
 .PHONY: signoff
 signoff:
-	@status=0; \
+	@mkdir -p $(BUILD)/logs; status=0; \
 	$(MAKE) --no-print-directory final views LEVEL=beam_pair || status=1; \
+	$(MAKE) --no-print-directory final LEVEL=downlink_synth > $(BUILD)/logs/signoff_top_layout.log 2>&1 & top=$$!; \
 	signoff run signoff/beam_pair.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory final LEVEL=downlink_synth || status=1; \
-	signoff run signoff/downlink_synth.toml -j $(SIGNOFF_JOBS) || status=1; \
+	wait $$top || { status=1; tail -20 $(BUILD)/logs/signoff_top_layout.log; }; \
+	signoff run signoff/downlink_synth.toml -j $(TOP_SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# ---------------------------------------------------------------- rule reports
+# The clock-tree layer and reserved-track reports of the hand-off, read from
+# the final DEFs of both levels. The DEFs are the only prerequisites, so the
+# reports never rebuild a level. RULE_DEF_<level> names another DEF, such as
+# a changed copy that the report must fail on.
+REPORTS                  ?= $(BUILD)/reports
+RULE_DEF_beam_pair       ?= $(BUILD)/beam_pair/final.def
+RULE_DEF_downlink_synth  ?= $(BUILD)/downlink_synth/final.def
+RULE_LEFS                := $(KIT_LEFS) $(MACRO_LEFS) $(BUILD)/beam_pair/views/abstract.lef
+RULE_ODBS                := $(foreach level,$(LEVELS),--odb $(level)=$(BUILD)/$(level)/final.odb)
+
+.PHONY: rule-reports
+rule-reports: $(RULE_DEF_beam_pair) $(RULE_DEF_downlink_synth)
+	@mkdir -p $(REPORTS)
+	@status=0; \
+	python3 scripts/check_clock_layers.py report --out $(REPORTS)/clock_layers.rpt \
+	  --level beam_pair $(RULE_DEF_beam_pair) M5,M6 --level downlink_synth $(RULE_DEF_downlink_synth) M6,M7 \
+	  $(RULE_ODBS) $(addprefix --lef ,$(RULE_LEFS)) || status=1; \
+	python3 scripts/check_reserved_tracks.py report --out $(REPORTS)/reserved_tracks.rpt \
+	  --top downlink_synth $(RULE_DEF_downlink_synth) --block beam_pair $(RULE_DEF_beam_pair) \
+	  $(RULE_ODBS) --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef || status=1; \
 	exit $$status
