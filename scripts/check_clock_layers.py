@@ -321,12 +321,13 @@ def report(argv):
                   f"{args.clock_port}.",
                   "Wire length in um by layer; access counts the shapes below the trunk layers inside a cell's "
                   "footprint, off counts every other shape off the trunk layers.", ""]
-        header = f"{'net':40s} " + " ".join(f"{layer:>9s}" for layer in layers) + f" {'vias':>6s} {'access':>7s} {'off':>5s}"
+        width = max([len(row[0]) for row in rows] + [12])
+        header = f"{'net':{width}s} " + " ".join(f"{layer:>8s}" for layer in layers) + f" {'vias':>6s} {'access':>7s} {'off':>5s}"
         lines += [header, "-" * len(header)]
         for net, lengths, cuts, access, net_faults in rows:
-            lines.append(f"{net:40s} " + " ".join(f"{lengths.get(layer, 0.0):9.1f}" for layer in layers)
+            lines.append(f"{net:{width}s} " + " ".join(f"{lengths.get(layer, 0.0):8.1f}" for layer in layers)
                          + f" {cuts:6d} {access:7d} {len(net_faults):5d}")
-        lines.append(f"{'all':40s} " + " ".join(f"{total[layer]:9.1f}" for layer in layers)
+        lines.append(f"{'all':{width}s} " + " ".join(f"{total[layer]:8.1f}" for layer in layers)
                      + f" {sum(row[2] for row in rows):6d} {stubs:7d} {len(faults):5d}")
         for net, kind, on, x0, y0, x1, y1 in faults:
             lines.append(f"  off trunk: {net} {kind} on {on} ({x0:.3f}, {y0:.3f}) ({x1:.3f}, {y1:.3f})")
