@@ -694,6 +694,13 @@ Scan                               every flop is a scan flop, SE    as the top
                                    on ``scan_en``
 =================================  ===============================  ===============================
 
+Padding is a placement setting and is not stored in the database, so every
+placement and legalization step applies it again. In the final layouts
+27,248 of the partition's 59,835 core cells (88 masters) and 17,024 of the
+top's 44,371 (93 masters) carry it, and none of them has less free space
+beside it in its row than the padding asks (clock-tree layer report, run
+``rule_reports_01``).
+
 9 Partition placement results
 =============================
 
