@@ -13,7 +13,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below was shown with a failing case
 and fixed in the specification. The table gives the case, its severity, the
 fix, and the test or run that covers it. Run names are those of the testbench
-(``doc/verification.rst``).
+(Verification, section 3).
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +134,7 @@ fix, and the test or run that covers it. Run names are those of the testbench
        at 71 to 72% utilization.
      - high
      - Partition outline from the real macro and cell area at 63%
-       (``doc/physical.rst``).
+       (Floorplan and Power Plan, section 4.1).
      - floorplan check (``scripts/check_floorplan.py``)
    * - R15
      - Power vias through M7 cover reserved tracks: a via array or a 0.544 um
@@ -159,7 +159,7 @@ fix, and the test or run that covers it. Run names are those of the testbench
      - Five lanes need 160 streams in 256-word queues and an odd beam split.
      - medium
      - Mapping for 2 to 5 lanes (specification 4.7).
-     - sizing record of the first synthesis (``runs/``)
+     - sizing record of the first synthesis (run ``sizing``)
    * - R19
      - The plan does not say when queue space is free, so a packet engine that
        refills early gets drops that depend on other streams.

@@ -140,7 +140,7 @@ Port                        Dir   Width    Function                             
 ``scan_out``                out   8        scan chain outputs                         
 ==========================  ====  =======  =========================================  =============
 
-The interface specification (``doc/interface.rst``) gives the behaviour at the
+The Interface Specification gives the behaviour at the
 ports and registers. This document gives the function behind them.
 
 4 Partition

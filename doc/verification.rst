@@ -210,7 +210,7 @@ which the run nearly reaches.
 3.1 Four-state and random-start runs
 ------------------------------------
 
-Two further runs use the four-state simulator named in ``tools/README.rst``.
+Two further runs use the four-state simulator named in Tools, section 2.
 ``make xcheck`` runs ``+test=xcheck``, a short run with six packets and APB
 reads, from unknown flops and memories. No control output may be unknown after
 reset and the DAC data is compared with the model. The run was seen to fail on
@@ -361,7 +361,7 @@ on the final layouts of both levels. It first removes their earlier results,
 so a level without a final layout fails rather than passing on an old run.
 Every check prints one ``PASS`` or ``FAIL`` line per item with its figure, a
 missing file or an unread report fails, and the target exits with 1 when any
-item fails. The tools behind each check are named in ``tools/README.rst``.
+item fails. The tools behind each check are named in Tools, section 2.
 
 The checks are listed below.
 

@@ -50,5 +50,5 @@ black boxes with no layout, so DRC and LVS take them as their LEF pins, and
 their power is only what their Liberty views and the specification's count
 give. The ``rtl`` check rests on 20,000 random cycles for 1,373 of 39,513
 compare points (the chirp accumulators of the lanes). The two mutant
-survivors (6 and 103) change state that no port shows, as the verification
-plan explains in section 3.2.
+survivors (6 and 103) change state that no port shows, as Verification,
+section 3.2, explains.

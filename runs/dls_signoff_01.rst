@@ -56,6 +56,6 @@ levels        ``beam_pair: ... changed since: rtl/top/apb_regs.sv``       The AP
 
 The deck ran on 360 of the die's 1,800 windows. The memories are black boxes
 in DRC and LVS. The three mutant survivors of the control draw (15, 106,
-108) and 109 are discussed in the verification plan, section 3.2. The
+108) and 109 are discussed in Verification, section 3.2. The
 figures written to ``runs/signoff.csv`` by this run were replaced by those of
 the next whole run.

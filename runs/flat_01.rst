@@ -57,7 +57,7 @@ comes from the top's own session, in which every mode is loaded at once.
 
 The memories' timing rests on the kit's typical views with a 10 % derate and
 is an estimate. The partition's port nets are annotated from the top's
-parasitics up to the pin, and laypnr warns that 296 of each partition's nets
-are not joined to their drivers inside the partition's file. The top's
-layout that was timed came from a rebuild that the first run of the own
-checks started by mistake (``targets_01``).
+parasitics up to the pin, and the layout tool warns that 296 of each
+partition's nets are not joined to their drivers inside the partition's
+file. The top's layout that was timed came from a rebuild that the first
+run of the own checks started by mistake (``targets_01``).

@@ -104,7 +104,7 @@ and writes its views; `make final LEVEL=downlink_synth` then builds the top.
 then the project's own checks (`make own-checks`). `make bench` runs the
 testbench, `make equiv LEVEL=...` the equivalence proof, and
 `python3 -m pytest tests` the model tests. The tool behind each step is
-listed in `tools/README.rst`. Each level's layout runs at a fixed thread
+listed in Tools, section 2, in `tools/`. Each level's layout runs at a fixed thread
 count, set in the `Makefile`, because a layout repeats exactly only at the
 count that built it.
 
