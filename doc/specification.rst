@@ -140,8 +140,8 @@ Port                        Dir   Width    Function                             
 ``scan_out``                out   8        scan chain outputs                         
 ==========================  ====  =======  =========================================  =============
 
-The Interface Specification gives the behaviour at the
-ports and registers. This document gives the function behind them.
+The Interface Specification gives the behaviour at the ports and registers.
+This document gives the function behind them.
 
 4 Partition
 ===========
