@@ -6,30 +6,116 @@
 downlink_synth Integration Notes
 ===============================================
 
-1 Placement in the chip
-=======================
+1 Block in the chip
+===================
 
 The chip carries two ``downlink_synth`` blocks, one per polarization. Each
-block is a rectangle of about 2:1 with the packet engine abutting its west
-edge and the DAC interface abutting its east edge. The clock pin is at the
-middle of the west edge. Ingress, time base, APB and scan pins are on the west
-edge and the DAC pins on the east edge. The physical description
-(``doc/physical.rst``) gives the outline, the pin order and the layers.
+block is a hard macro of two levels: six ``beam_pair`` partitions in two rows
+of three, with the top's own logic in the spine between the rows. The packet
+engine abuts the west edge and the DAC interface the east edge. The block
+uses M1 to M7 for its signals and M8 and M9 for its power mesh, and leaves
+every fourth M7 track free for the chip's nets (section 6).
+
+The outline is given below (Floorplan and Power Plan, section 2.2).
+
+====================  =====================  ========================================
+Item                  Value                  Note
+====================  =====================  ========================================
+Die                   595.296 x 294.570 um   175,356 um2, origin at the lower left
+Partition             189.216 x 129.060 um   bottom row R0, top row MX
+Spine                 590.976 x 32.130 um    between the two rows of partitions
+Routing layers        M1 to M7               the partitions M1 to M6
+Power layers          M8, M9                 supply pins on M9
+====================  =====================  ========================================
+
+Every signal pin lies within the spine's height, on the west or east edge, on
+M4 or M6. The pin groups are listed below (Floorplan and Power Plan,
+section 2.3). The abstract gives the exact place of every pin.
+
+=======================================================  =====  =====  ========  ====================
+Pins                                                     Count  Edge   Layers    y (um)
+=======================================================  =====  =====  ========  ====================
+``clk``                                                  1      west   M6        147.280
+``s_axis_*``                                             142    west   M4, M6    150.396 to 162.492
+``time_base``, ``apb_*``, ``pclk``, ``presetn``,         166    west   M4, M6    131.920 to 145.980
+``rst_n``, ``scan_*``, ``test_mode``
+``dac_*``                                                33     east   M4, M6    143.004 to 148.860
+``VDD``, ``VSS``                                         2      top    M9        the M9 straps
+=======================================================  =====  =====  ========  ====================
 
 2 Clock
 =======
 
-The block's clock insertion delay from the ``clk`` pin to any flip-flop,
-across both levels, is at most 650 ps at every corner. The chip balances the
-block against the packet engine and the DAC interface with this figure. The
-port budgets of the specification count from the mean clock arrival at the
-block's registers, so the chip's clock tree must deliver ``clk`` to the pin
-with the insertion delay that the released timing views state.
+The clock insertion delay from the ``clk`` pin to any flip-flop, across both
+levels, must stay within 650 ps. The chip balances the block against the
+packet engine and the DAC interface with this delay. The port budgets of
+section 3 count from the mean clock arrival at the block's registers, so the
+chip should take that mean as the block's clock latency.
 
-``pclk`` is asynchronous to ``clk``. No timing relation between the two is
-needed.
+The figures below are late arrivals on extracted wires, derates included,
+from the flat timing of both final layouts in run ``own_checks_03``. They
+will be replaced by the figures of the released timing views.
 
-3 Time base
+======  ==============  ==============  =============  ==============  ==============
+Corner  ``clk`` pin to  Partition pin   ``clk`` pin    Mean of the     ``pclk`` pin
+        partition pins  to registers    to any flop    ``clk`` flops   to its flops
+======  ==============  ==============  =============  ==============  ==============
+SS      221.6 ps        197.7 ps        419.4 ps       400.1 ps        66.7 to 71.8 ps
+TT      184.0 ps        149.1 ps        333.1 ps       316.7 ps        49.6 to 53.7 ps
+FF      164.7 ps        124.3 ps        288.9 ps       271.6 ps        39.9 to 43.5 ps
+Limit   250 ps          350 ps          650 ps
+======  ==============  ==============  =============  ==============  ==============
+
+The largest clock-pin slew at the typical corner is 44.0 ps against 60 ps
+(run ``dls_signoff_03``). The corners are those of the kit's libraries: SS at
+0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C.
+
+``pclk`` is asynchronous to ``clk``. Every crossing between the two passes a
+synchronizer or a handshake inside the block, so the chip needs no timing
+relation between them.
+
+3 Port budgets
+==============
+
+The block's constraints set the time that each port leaves to the chip,
+counted from the mean clock arrival at the block's registers (Timing
+Constraints, section 3.2). For an input, the budget is the time that the
+chip may take from the clock edge to the pin. For an output, it is the time
+that the chip may take from the pin to its capturing register before the
+next edge. Every minimum delay is 0. The ``func`` budgets are listed below.
+
+========================================================  ====  ======  ========  ========
+Ports                                                     Dir   Clock   Max (ps)  Edge
+========================================================  ====  ======  ========  ========
+``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tdest``,    in    clk     285       west
+``s_axis_tuser``
+``s_axis_tready``                                         out   clk     285       west
+``time_base``                                             in    clk     390       west
+``dac_i``, ``dac_q``, ``dac_valid``                       out   clk     250       east
+``apb_psel``, ``apb_penable``, ``apb_pwrite``,            in    pclk    5,000     west
+``apb_paddr``, ``apb_pwdata``
+``apb_prdata``, ``apb_pready``, ``apb_pslverr``           out   pclk    5,000     west
+``scan_in``                                               in    clk     285       west
+``scan_out``                                              out   clk     285       west
+========================================================  ====  ======  ========  ========
+
+In ``shift`` the functional ports keep these budgets, and the tester's pins
+take 3,000 ps each way, listed below.
+
+================================  ====  ======  ========
+Ports                             Dir   Clock   Max (ps)
+================================  ====  ======  ========
+``scan_in``, ``rst_n``            in    clk     3,000
+``presetn``                       in    pclk    3,000
+``scan_out``                      out   clk     3,000
+================================  ====  ======  ========
+
+The budgets assume that every input is driven by a ``BUFx4_ASAP7_75t_L`` or
+stronger and that every output drives at most 5 fF. The resets are bounded
+inside the block by one period of their clock in ``func`` and by the shift
+period in ``shift`` (Timing Constraints, section 5).
+
+4 Time base
 ===========
 
 ``time_base`` comes from the chip's timing unit across the die and must count
@@ -38,36 +124,179 @@ value in the same cycle, because the frame timing, the IFFT rotation and the
 ``dac_valid`` phase of each block follow from it. The two blocks then stay in
 step through any reset of either one.
 
-4 Power
+5 Power
 =======
 
-The block's grid is an M8 and M9 mesh fed from the chip's bumps, with via
-stacks through M7 to the partitions' M6 straps. Static IR drop is at most 3%
-per rail across both levels, 2% at the top and 1% inside a partition. The chip
-must feed the M9 straps at the pitch that ``doc/physical.rst`` gives.
+``VDD`` and ``VSS`` are pins on the M9 straps of the block's mesh, which the
+chip's grid joins from above. The straps are listed below
+(``flow/downlink_synth/config.tcl``). Positions are strap centres from the
+block's lower left corner.
 
-5 Routing over the block
+=====  ==========  ==========  ==========  ================  ======================================
+Layer  Direction   Width (um)  Pitch (um)  Straps            Centres (um)
+=====  ==========  ==========  ==========  ================  ======================================
+M9     vertical    1.6         5.4         110 VSS, 109 VDD  VSS at x = 3.160 + 5.4 k, VDD at
+                                                             x = 5.860 + 5.4 k, from y = 2.151 to
+                                                             292.419 (VSS) and 292.860 (VDD)
+M8     horizontal  1.6         5.4         one pair a pitch  inside the block, joined to M9 by
+                                                             via arrays
+=====  ==========  ==========  ==========  ================  ======================================
+
+The block draws 1,006.7 mW in the sustained workload at the typical corner,
+982.9 mW of it in the six partitions (run ``dls_signoff_03``), which is
+1.44 A at 0.70 V.
+
+The static drop of the block is limited to 3 % of the supply on each rail,
+from the M9 pins to any cell. It is shared between the levels, because their
+drops add: 2 % at the top and 1 % inside each partition. Each analysis holds
+its level's supply pins (M9 at the top, the M6 straps of the partition) at the
+nominal supply and runs at the typical corner. The results are listed below.
+
+==================  ================  ================  ================  ===================
+Level               Limit             Drop VDD          Drop VSS          Run
+==================  ================  ================  ================  ===================
+Top                 2 % (14.0 mV)     1.145 %, 8.02 mV  1.152 %, 8.06 mV  ``dls_signoff_03``
+Partition           1 % (7.0 mV)      0.716 %, 5.01 mV  0.643 %, 4.50 mV  ``bp_signoff_02``
+Both levels, sum    3 % (21.0 mV)     1.86 %, 13.0 mV   1.80 %, 12.6 mV
+Left to the chip                      1.14 %, 8.0 mV    1.20 %, 8.4 mV
+==================  ================  ================  ================  ===================
+
+The sums are upper bounds, since the worst places of the two levels do not
+coincide. The chip's grid may therefore drop up to 8.0 mV on ``VDD`` and
+8.4 mV on ``VSS`` at the block's M9 pins, at the typical corner and the
+workload's power, before any cell sees more than 3 %.
+
+6 Routing over the block
 ========================
 
-Every fourth M7 track over the block, starting at the die's first M7 track
-(track index 0 mod 4), is kept free for the chip's nets crossing the block.
-No block wire or power shape lies on those tracks. M8 and M9 carry the block's
-power mesh. The block's own signals use M1 to M7 at the top and M1 to M6
-inside the partitions.
+Every fourth M7 track over the block, counted from the die's first M7 track
+(index 0 mod 4), is reserved for the chip's nets crossing it. M7 runs
+vertically. The reserved tracks are listed below, in the block's coordinates.
 
-6 Resets and bring-up
+==================================  ============================================
+Item                                Value
+==================================  ============================================
+M7 tracks of the block              9,302 from x = 0.016 um at a pitch of 0.064 um
+Reserved tracks                     2,326, x = 0.016 + 0.256 k um (k = 0 to 2,325)
+Wire on a reserved track            M7, 0.032 um wide, centred on the track
+Block shapes on reserved tracks     none, signal, clock or power
+==================================  ============================================
+
+The abstract blocks M1 to M7 over the whole block and leaves the reserved M7
+tracks open, so the chip's router can use them and nothing else. The
+reserved-track report of run ``rule_reports_01`` lists every reserved track
+with no block shape on it, the partitions' shapes taken to each of their six
+placements. The block's own M7 carries its power stripes on tracks of index
+1 and 5 mod 8 and its signals on the other free tracks, so the tracks next to
+each reserved track may hold block metal.
+
+7 Resets and bring-up
 =====================
 
 ``rst_n`` and ``presetn`` are asynchronous to assert and synchronized inside.
-The interface specification gives their minimum lengths and the first transfer
-that each port accepts afterwards. Software can read ``STATUS.CORE_RESET``
-and ``STATUS.READY`` through APB at any time, including while the core is in
-reset, and configure the core-domain registers once ``STATUS.CORE_RESET``
-reads zero.
+The Interface Specification, section 5, gives their minimum lengths (16
+``clk`` and 4 ``pclk`` cycles) and the first transfer that each port accepts
+afterwards. Software can read ``STATUS.CORE_RESET`` and ``STATUS.READY``
+through APB at any time, including while the core is in reset, and configure
+the core-domain registers once ``STATUS.CORE_RESET`` reads zero.
 
-7 Test
+8 Test
 ======
 
-``scan_en`` and ``test_mode`` select the scan shift mode at 100 MHz on both
-clocks. ``test_mode`` bypasses the reset synchronizers so that the tester
-controls the resets. The scan chains run from ``scan_in`` to ``scan_out``.
+Every flip-flop of the block is a scan flip-flop, except the asynchronous
+first stage of each of the four reset synchronizers, which stays off the
+chains. The test ports select the two modes listed below.
+
+=========  ===========  =============  ==============================================
+Mode       ``scan_en``  ``test_mode``  Use
+=========  ===========  =============  ==============================================
+``func``   0            0              operation, ``clk`` at 1.4 GHz
+``shift``  1            1              scan shift at 100 MHz on ``clk`` and ``pclk``,
+                                       reset synchronizers bypassed
+=========  ===========  =============  ==============================================
+
+With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n``
+and ``presetn`` act at once on their registers and the tester controls them
+as synchronous inputs.
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Each chain starts with a
+band of the spine's flops and passes three partition chains of 3,150 or 3,151
+flops, east to west (Floorplan and Power Plan, section 2.9). The chains of
+the final layout are listed below (run ``own_checks_03``). Every flop inverts, so the data shifted out is the data
+shifted in, inverted when the chain length is odd.
+
+=====  =======  =========  ===================================  =========
+Chain  Length   Top flops  Partition chains, in order           Out
+=====  =======  =========  ===================================  =========
+0      10,777   1,327      ``u_part5/2 u_part4/2 u_part3/2``    inverted
+1      10,777   1,327      ``u_part5/3 u_part4/3 u_part3/3``    inverted
+2      10,777   1,324      ``u_part5/1 u_part4/1 u_part3/1``    inverted
+3      10,778   1,328      ``u_part5/0 u_part4/0 u_part3/0``    unchanged
+4      10,777   1,327      ``u_part2/2 u_part1/2 u_part0/2``    inverted
+5      10,777   1,327      ``u_part2/0 u_part1/0 u_part0/0``    inverted
+6      10,777   1,324      ``u_part2/1 u_part1/1 u_part0/1``    inverted
+7      10,777   1,327      ``u_part2/3 u_part1/3 u_part0/3``    inverted
+=====  =======  =========  ===================================  =========
+
+The chains hold 86,217 flops in all, so one load takes 10,778 shift cycles
+(107.8 us at 100 MHz). The 121 flops of the ``pclk`` domain form one segment
+of chain 5 (positions 35 to 155), between two lock-up latches
+(``DLLx1_ASAP7_75t_R``, transparent while their clock is low):
+``scan_lockup_pclk_in`` on ``clk`` ahead of it and ``scan_lockup_pclk_out``
+on ``pclk`` after it. Both ``pclk`` and ``clk`` must therefore pulse in every
+shift cycle, and both scan ports of chain 5 stay on ``clk``. The simulated
+shift of run ``own_checks_03`` passed 128 bits through every chain of both
+levels.
+
+9 Hand-off files
+================
+
+``make handoff`` writes the hand-off folder. Its files are listed below.
+
+=============================================  ===============================================  ==============================
+File                                           Contents                                         Use
+=============================================  ===============================================  ==============================
+``gds/downlink_synth.gds``                     block layout with the six partitions merged      chip GDS, DRC and LVS
+``gds/beam_pair.gds``                          partition layout                                 hierarchical DRC and LVS
+``lef/downlink_synth.lef``                     outline, pins, M1 to M7 blockages with the       chip floorplan and routing
+                                               reserved M7 tracks left open, M8 and M9 power
+                                               pins
+``lef/beam_pair.lef``                          partition abstract                               reading the block by level
+``lib/downlink_synth_{SS,TT,FF}.lib``          timing views of the block in ``func``            chip timing
+``lib/beam_pair_{SS,TT,FF}.lib``               timing views of the partition                    timing the block by level
+``netlist/{downlink_synth,beam_pair}.v``       logical netlists                                 simulation, equivalence,
+                                                                                                timing
+``netlist/{downlink_synth,beam_pair}.phys.v``  netlists with fill and tap cells                 LVS, power analysis
+``spef/``                                      parasitics per level and corner                  flat chip timing
+``sdc/``                                       constraints by mode, and the block-boundary      chip timing of the ports
+                                               constraints
+``db/{downlink_synth,beam_pair}.odb``,         routed layout databases                          ECOs, extraction
+``def/*.def``
+``MANIFEST.tsv``                               size and checksum of every file                  check of a copy
+=============================================  ===============================================  ==============================
+
+The kit has no layout of the three SRAM macros, so they stay empty cells in
+the GDS, and DRC and LVS take them as their LEF pins. The chip must add their
+layouts.
+
+10 Not checked in this release
+==============================
+
+The items below were not checked, or rest on estimates.
+
+- The SRAM macros have timing views at the typical corner only. Timing at SS
+  and FF uses them with a 10 % derate each way, so the memory paths at those
+  corners are estimates.
+- The DRC deck samples windows of the die: 360 of 1,800 at the top and 50 of
+  247 in the partition. The other windows were not checked.
+- The memories are black boxes in DRC and LVS, and their power is that of
+  their Liberty views plus the specification's figure per macro.
+- Flat timing of both levels misses setup at the slow corner by 29.0 ps on six
+  paths inside the partitions (run ``own_checks_03``), which stays open in
+  ``signoff/pending``. Each level alone passes sign-off.
+- The reserved-track report checks that no block shape overlaps a reserved
+  track. The spacing of a chip wire on that track to block metal on the
+  neighbouring tracks rests on the M7 track pitch and was not checked with a
+  chip wire in place.
+- The clock figures of section 2 come from the project's own flat timing, not
+  from the released timing views.
