@@ -18,8 +18,10 @@ or when a corner's insertion delay or clock-pin slew is over its limit.
 
 "check_clock_layers.py report" writes the hand-off report of several levels
 at once: every trunk net with its wire length by layer, the shapes off its
-trunk layers, the cells that carry placement padding, the commit and the
-layouts read. It exits 1 when any level has a trunk shape off its layers.
+trunk layers, the cells that carry placement padding and the space beside
+them, the commit and the layouts read. It exits 1 when any level has a trunk
+shape off its layers or a padded cell closer to its neighbour than its
+padding.
 """
 
 import argparse
@@ -287,7 +289,7 @@ def report(argv):
     for name, def_file, _ in args.level:
         lines += layout_lines(name, def_file, odbs.get(name))
 
-    summary, padding, failed = [], [], False
+    summary, padding, failed, crowded = [], [], False, False
     for number, (name, def_file, layer_list) in enumerate(args.level, 1):
         text = Path(def_file).read_text()
         scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -335,6 +337,7 @@ def report(argv):
         padded, close = padding_gaps(parts, masters, args.site_um)
         cells = sum(1 for master, *_ in parts.values() if masters.get(master, ("",))[0] == "CORE")
         kinds = sorted({parts[inst][0] for inst in padded})
+        crowded |= any(close.values())
         padding.append(f"  {name:16s} {len(kinds):8d} {len(padded):8,d} {cells:8,d} "
                        + " ".join(f"{close[key]:8d}" for key in close))
 
@@ -349,10 +352,12 @@ def report(argv):
               f"  {'level':16s} {'layers':6s} {'trunk':>6s} {'leaf':>6s} {'wire_um':>10s} {'access':>8s} {'off':>7s}"]
     lines += summary
     lines.append(f"clock-tree layers: {'FAIL' if failed else 'PASS'}")
+    lines.append(f"cell padding: {'FAIL' if crowded else 'PASS'}")
     Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(summary))
     print(f"clock-tree layers: {'FAIL' if failed else 'PASS'}, report in {args.out}")
-    return 1 if failed else 0
+    print(f"cell padding: {'FAIL' if crowded else 'PASS'}")
+    return 1 if failed or crowded else 0
 
 
 # ---------------------------------------------------------------- insertion delay
