@@ -10,11 +10,14 @@ Rule Reports on Both Final Layouts
 =====
 
 ``make rule-reports REPORTS=build/rule_reports/run`` was run at commit
-``2c5e54e`` with a clean tree. It reads the final DEFs of both levels and
+``d531c0c``. It reads the final DEFs of both levels and
 builds neither. The layouts are the partition of commit ``3ba1aee`` and the
 top routed from M2 at commit ``39a863b``, the ones that ``bp_signoff_02``
 and ``dls_signoff_03`` passed. Each report took about 30 s on one thread.
-Both reports passed, and the target exited 0.
+Both reports passed, and the target exited 0. The
+clock-tree layer report saw a clean tree. By the time the reserved-track
+report ran, other work had changed the ``Makefile`` after make had read it,
+so that report states one changed file.
 
 The layouts named in both reports are listed below.
 
@@ -32,7 +35,7 @@ Every net of the clock tree above the leaf buffers is listed with its wire
 length on each layer, its vias, its pin-access shapes below the trunk
 layers and its shapes off them. Lines of ``clock_layers.rpt``::
 
-  Commit   2c5e54e8741a2689e2bd3aeece9edf61f84fc115 (clean)
+  Commit   d531c0c07c40253043c67c478390b352780df680 (clean)
   net                             M2       M3       M4       M5       M6       M7   vias  access   off
   clock_branch_east_clock        0.0      0.0      0.0      0.0      0.8     32.3     10      11     0
   clock_centre_clock             0.1      0.1      0.1      0.1    201.5      4.0     44      48     0
@@ -52,12 +55,14 @@ its net grown by 0.3 um.
 
 The padding rule is a placement setting and is not stored in the layout, so
 the report counts the core cells whose master has five or more signal and
-clock pins, and checks the free space beside each of them in its row. Lines
-of ``clock_layers.rpt``::
+clock pins, and checks the free space beside each of them in its row. A cell
+closer to its neighbour than their padding fails the report. Lines of
+``clock_layers.rpt``::
 
   level             masters   padded    cells     cell      tap    macro
   beam_pair              88   27,248   59,835        0        0        0
   downlink_synth         93   17,024   44,371        0        0        0
+  cell padding: PASS
 
 No padded cell has less free space beside it than the padding asks (one
 site for each padded cell of a pair). In the same partition layout 10,686
@@ -84,10 +89,12 @@ placements (R0 and MX). Lines of ``reserved_tracks.rpt``::
 5 Bad inputs
 ============
 
-Each report was run on changed copies of a final DEF, made with one line of
-``awk`` in ``build/rule_reports/bad/``, through the same make target with
-``RULE_DEF_downlink_synth`` or the script named. The results are listed
-below.
+Each report was run on changed copies of a final DEF, each made with one
+line of ``awk`` in ``build/rule_reports/bad/`` and removed after the runs.
+They went through the same make target with ``RULE_DEF_downlink_synth`` or
+``RULE_DEF_beam_pair``, or through the script alone where named. The padding
+copy ran at commit ``d531c0c`` and the others at ``2c5e54e``, whose layer and
+track checks are the same. The results are listed below.
 
 ==================================  ======================================  ================================  ==========
 Copy                                Change                                  Report                            Result
@@ -98,6 +105,9 @@ top, ``signal_on_track.def``        M7 wire of signal net ``_10429_``       rese
                                     moved one track east, onto track 1960
 partition, ``partition_m7.def``     M7 wire added to signal net             reserved tracks, script alone     FAIL, exit 1
                                     ``_000001_`` at x = 0.416 um
+partition, ``padding_abut.def``     inverter ``_063442_`` moved one site    cell padding, by make             FAIL, exit 1
+                                    west, against the padded flop
+                                    ``g_lane[1].u_lane.frq_sf[2]``
 ==================================  ======================================  ================================  ==========
 
 The failing lines were::
@@ -106,10 +116,12 @@ The failing lines were::
   on a reserved track: downlink_synth _10429_ wire (125.440 146.688) (125.472 157.024) at x = 125.456
   on a reserved track: u_part0 _000001_ wire (2.560 62.144) (2.592 64.176) at x = 2.576
   on a reserved track: u_part3 _000001_ wire (2.560 230.394) (2.592 232.426) at x = 2.576
+  beam_pair              88   27,248   59,835        1        0        0
+  cell padding: FAIL
 
 The scripts exit 1 and make stops with ``Error 1`` (make itself returns 2).
-The other report of each bad run passed. The partition copy landed on a
-reserved track in ``u_part0`` and ``u_part3`` only, where the column's x
+The other report of each bad run passed. The added partition wire landed on
+a reserved track in ``u_part0`` and ``u_part3`` only, where the column's x
 offset puts it, at the y of each placement, which checks the mapping of the
 R0 and MX copies.
 
