@@ -322,3 +322,40 @@ rule-reports: $(RULE_DEF_beam_pair) $(RULE_DEF_downlink_synth)
 	  --top downlink_synth $(RULE_DEF_downlink_synth) --block beam_pair $(RULE_DEF_beam_pair) \
 	  $(RULE_ODBS) --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------- hand-off
+# Views and files for chip integration, from the finished layouts of both
+# levels and their sign-off parasitics, gathered in $(HANDOFF) with a
+# manifest. check-handoff times the released top views in a one-instance
+# wrapper against the top's final layout, at the slow and fast corners.
+HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(addprefix $(FINISHED)/$(level)/final.,odb def gds v) \
+                    $(HANDOFF_WORK)/netlist/$(level).phys.v) \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/views/downlink_synth_$(corner).lib \
+                    $(FINISHED)/beam_pair/views/$(corner).lib) \
+                  $(FINISHED)/beam_pair/views/abstract.lef
+HANDOFF_CHECK  := $(HANDOFF_WORK)/check
+HANDOFF_TIMING  = PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=downlink_synth RESULTS=$(FINISHED)/downlink_synth CORNER=$$corner \
+                  openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff/port_timing.tcl
+
+.PHONY: handoff check-handoff help-handoff
+handoff: $(HANDOFF_INPUTS)
+	python3 scripts/handoff/assemble.py --build $(FINISHED) --work $(HANDOFF_WORK) \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --driving-cell $(HANDOFF_DRIVING_CELL) -o $(HANDOFF)
+
+check-handoff: $(HANDOFF)/MANIFEST.tsv
+	@mkdir -p $(HANDOFF_CHECK)
+	python3 scripts/handoff/wrapper.py $(HANDOFF)/lef/downlink_synth.lef -o $(HANDOFF_CHECK)/wrapper.v
+	@for corner in SS FF; do \
+	  SOURCE=block OUT=$(HANDOFF_CHECK)/block_$$corner.tsv SDC=constraints/downlink_synth/func.sdc \
+	  SPEF=$(FINISHED)/signoff/downlink_synth/parasitics/$$corner.spef \
+	    $(HANDOFF_TIMING) > $(HANDOFF_CHECK)/block_$$corner.log 2>&1 || exit 1; \
+	  SOURCE=view OUT=$(HANDOFF_CHECK)/view_$$corner.tsv SDC=$(HANDOFF)/sdc/downlink_synth_boundary_$$corner.sdc \
+	  VIEW_LEF=$(HANDOFF)/lef/downlink_synth.lef VIEW_LIB=$(HANDOFF)/lib/downlink_synth_$$corner.lib \
+	  WRAPPER=$(HANDOFF_CHECK)/wrapper.v WRAPPER_TOP=downlink_synth_wrapper \
+	    $(HANDOFF_TIMING) > $(HANDOFF_CHECK)/view_$$corner.log 2>&1 || exit 1; \
+	done
+	python3 scripts/handoff/compare_views.py $(HANDOFF_CHECK) --corner SS --corner FF
+
+help: help-handoff
+help-handoff:
+	@echo "make handoff builds $(HANDOFF) from the final layouts; make check-handoff times its top views against the layout"
