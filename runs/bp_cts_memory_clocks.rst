@@ -22,10 +22,10 @@ their own.
 In the first run each memory pin was joined to the leaf net nearest to it.
 The leaf buffers already drove up to 64 pins, and the memories' 25 fF clock
 pins on top of them gave the slowest slew of the tree and pulled the skew
-with them::
-
-  [INFO CTS-0903] Estimated: skew 95.1 ps, slew 220.7 ps, setup slack -203.1 ps, hold slack -217.6 ps
-  [INFO RSZ-0032] Inserted 3589 hold buffers.
+with them. The tree builder estimated a skew of 95.1 ps, a slew of 220.7 ps,
+a setup slack of -203.1 ps and a hold slack of -217.6 ps, and the repair
+inserted 3,589 hold buffers. The log lines are kept with the tool notes in
+``tools/logs/bp_cts_memory_clocks.txt``.
 
 Each memory then got a buffer of its own beside its pin edge. A BUFx4f on the
 net above the nearest leaf buffer drove its 50 fF with a slew of 161 ps and

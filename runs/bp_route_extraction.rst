@@ -10,10 +10,13 @@ beam_pair Timing on the Routed Partition
 =====
 
 The first final stage on a clean route of ``beam_pair`` reported a hold
-failure at the fast corner that the repair on routed wires had not seen::
+failure at the fast corner that the repair on routed wires had not seen.
+The repair had ended with a setup slack of 15.074 ps, a total negative slack
+of 0.000 ps, a hold slack of 6.243 ps and no pin at or over its limits, and
+it noted that the loaded design still held its working parasitics, which
+must be replaced by an extraction before any report. The final stage's
+scene report read::
 
-  [INFO RCX-0910] Routed: setup slack 15.074, total 0.000, hold slack 6.243, pins at or over limits 0.
-  [INFO RCX-0916] The session holds the repair's working parasitics. Run extract_parasitics before reports.
   fast              173.2        0.0       -1.6      -20.3        (final.scenes)
 
 The failing path ran from a lane register into a context macro's write data,
@@ -23,10 +26,12 @@ against the macro's 50 ps hold time.
 ===============
 
 The final stage had extracted the layout without handing the result to the
-timer, which then timed every net without wires and printed a warning::
-
-  [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef bring them this extraction; -for_timing brings it at once.
-  [WARNING STA-9772] The design is placed, but its wires have no parasitics: see estimate_parasitics.
+timer, which then timed every net without wires. The extraction reported
+that timing and power would see none of its wires until its result was
+written out and read back, or at once had it been run for the timer, and
+the timer warned that the design was placed but its wires had no
+parasitics. The log lines are kept with the tool notes in
+``tools/logs/bp_route_extraction.txt``.
 
 The route stage's own report had shown the repair's working parasitics in
 the same way. Both stages now extract for the timer before they report, and

@@ -10,10 +10,10 @@ beam_pair First Detailed Route
 =====
 
 The first detailed route of ``beam_pair`` ended with 48 violations that the
-router could not remove, all within 0.1 um of the north edge::
-
-  [WARNING DRT-9630] Metal reaches past the die's edge in 1 place(s), which count as violations. The count is now 48.
-  [WARNING DRT-9910] 48 violations are left after 6 rounds; this layout does not close.
+router could not remove in six rounds, all within 0.1 um of the north edge.
+The router counted metal past the die's edge, in one place, as a violation,
+which brought the count to 48. Its log lines are kept with the tool notes in
+``tools/logs/bp_route_pins.txt``.
 
 2 Cause and fix
 ===============

@@ -27,15 +27,15 @@ which gives five cells from the pin to each partition.
 
 The first repair after the tree aimed at the worst end, a top ``scan_in`` port
 that reaches a partition's ``scan_in`` pin without a register on the way
-(-531 ps), and at the shift-mode bound on ``rst_n`` (-2,659 ps)::
+(-531 ps), and at the shift-mode bound on ``rst_n`` (-2,659 ps). The repair
+reported that it took the target to be out of reach, and then resized 26,456
+instances: 1,866 sized up, 0 sized up to match, 4,705 sized down and 19,885
+moved to another threshold voltage.
 
-  [INFO RSZ-9960] The target was taken to be out of reach ...
-  [INFO RSZ-0051] Resized 26456 instances: 1866 up, 0 up match, 4705 down, 19885 VT
-
-It then traded slack away on paths that had met. With the repair told to close
-the ends within reach, only those 13 ends still fail::
-
-  [INFO RSZ-9943] Work on ends within reach took +1.63 % of area: 13 endpoints miss (542 before).
+It then traded slack away on paths that had met. With the repair told to
+close the ends within reach, only 13 endpoints still fail (542 before), for
+1.63 % more area. The repair's log lines are kept with the tool notes in
+``tools/logs/dls_cts_trunk.txt``.
 
 3 Results
 =========

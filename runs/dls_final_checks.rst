@@ -54,9 +54,9 @@ Clock trunk nets on M6 and M7 only                FAIL, 259 shapes off M6/M7
 The trunk shapes off M6 and M7 are short M5 steps between two M6 tracks
 (0.2 to 0.7 um, for example ``clknet_2_0__f_clk`` at x = 290.508 um) and a few
 pin stacks that start just outside their cell. The router keeps to the layer
-range of the trunk nets only where it can::
-
-  [WARNING DRT-9860] 23 net(s) miss the layers or lengths of set_net_routing (first: _11152_); report_net_routing lists them.
+range of the trunk nets only where it can, and it reported 23 nets that miss
+the layers or lengths set for them, the first being ``_11152_``. Its log
+line is kept with the tool notes in ``tools/logs/dls_final_checks.txt``.
 
 The clock trunk of the top itself (the ``clock_*`` nets and the branches to
 the partitions) and 10,570 um of the tree's upper nets lie on M6 and M7.

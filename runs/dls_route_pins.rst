@@ -11,10 +11,10 @@ downlink_synth First Detailed Routes
 
 The top was routed three times on M2 to M7, with every fourth M7 track blocked.
 Global routing ended without overflow each time. The twelve channel buses and
-the time base and ingress fan-out use M4 and M6 mostly, and the tightest gcell
-lies at the edge of a bottom partition::
-
-  [INFO GRT-9011] Tightest area (359.1, 131.1) (361.4, 133.4) um: 113% of what detailed routing can fill; 0.0% of the die is above 100%.
+the time base and ingress fan-out use M4 and M6 mostly. The global router
+reported its tightest area at the edge of a bottom partition, from
+(359.1, 131.1) to (361.4, 133.4) um, asking for 113 % of what detailed
+routing can fill, with 0.0 % of the die above 100 %.
 
 The usage of each layer after the global route is listed below.
 
@@ -33,10 +33,9 @@ M7     vertical    0.4 %
 ===============
 
 The first two detailed routes stopped with 142 and 160 violations, nearly all
-within 0.1 um of a partition's pin edge::
-
-  Violations left: 114 Short on M5, 23 Lef58SpacingEndOfLine on M5, 18 Short on M6, ...
-  [WARNING DRT-9910] 160 violations are left after 4 rounds; this layout does not close.
+within 0.1 um of a partition's pin edge. The router ended the second after
+four rounds with the layout not closed, and its 160 violations included 114
+shorts and 23 end-of-line spacing violations on M5 and 18 shorts on M6.
 
 Both used partition abstracts whose M5 signal pins lay on or beside the
 partition's own M5 strap pairs, which run to the partition's edge (for example
@@ -44,14 +43,14 @@ partition's own M5 strap pairs, which run to the partition's edge (for example
 wires into those pins then met the straps. The partition's pin script now
 keeps its pins clear of the pairs, and its routed abstract has no such pin.
 The third route, on that abstract, left one violation, on the top's own
-``clk`` pin::
-
-  violation type: Width Table
-        srcs: net:clk
-        bbox = (0.0000, 147.2480) - (0.1280, 147.3120) on Layer M6
+``clk`` pin. It is a width-table violation of net ``clk`` on M6, in the box
+from (0.0000, 147.2480) to (0.1280, 147.3120) um.
 
 The pin was 0.064 um wide across the track, which is not a width of M6's
 width table (0.032, 0.16, 0.288 um and up). It is now 0.16 um.
+
+The router's log and report lines are kept with the tool notes in
+``tools/logs/dls_route_pins.txt``.
 
 3 Results
 =========

@@ -10,11 +10,13 @@ downlink_synth Clock Trunk Layers
 =====
 
 The clock-layer report on the routed top (``dls_final_01``) failed with 259
-shapes on 40 trunk nets off M6 and M7. The router had left its layer range
-on 23 nets::
+shapes on 40 trunk nets off M6 and M7::
 
   clock layers: FAIL, 259 trunk shapes off M6/M7
-  [WARNING DRT-9860] 23 net(s) miss the layers or lengths of set_net_routing (first: _11152_)
+
+The router had left its layer range on 23 nets. It reported that they miss
+the layers or lengths set for them, the first being ``_11152_``, and its log
+line is kept with the tool notes in ``tools/logs/dls_trunk_layers.txt``.
 
 2 Cause
 =======
