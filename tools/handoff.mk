@@ -1,0 +1,38 @@
+# ============================================================================
+# handoff.mk : layout tool commands of the hand-off views
+# ============================================================================
+
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_WORK    := $(BUILD)/handoff_work
+HANDOFF_THREADS ?= 4
+HANDOFF_CORNERS := SS TT FF
+
+# Driving cell of the inputs in the constraints of both levels
+HANDOFF_DRIVING_CELL := BUFx4_ASAP7_75t_L/Y
+
+# The finished layouts are named by their full path, which no rule of the
+# flow matches, so that the hand-off reads them as they stand and never
+# rebuilds a level.
+FINISHED        := $(abspath $(BUILD))
+HANDOFF_ENV      = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(HANDOFF_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+
+# ---------------------------------------------------------------- timing views
+# One session a corner, on the parasitics of the top's sign-off run.
+$(HANDOFF_WORK)/views/downlink_synth_%.lib: $(FINISHED)/downlink_synth/final.odb \
+    $(FINISHED)/signoff/downlink_synth/parasitics/%.spef $(FINISHED)/beam_pair/views/%.lib \
+    constraints/downlink_synth/func.sdc scripts/handoff/timing_view.tcl $(FLOW_SETUP) $(LAYOUT_HOOKS)
+	mkdir -p $(@D)
+	$(HANDOFF_ENV) LEVEL=downlink_synth RESULTS=$(FINISHED)/downlink_synth CORNER=$* OUT=$(@D) \
+	SDC=constraints/downlink_synth/func.sdc SPEF=$(FINISHED)/signoff/downlink_synth/parasitics/$*.spef \
+	DRIVING_CELL=$(HANDOFF_DRIVING_CELL) \
+	  laypnr -exit scripts/handoff/timing_view.tcl > $(@D)/view_$*.log 2>&1 \
+	  || { tail -20 $(@D)/view_$*.log; rm -f $@; exit 1; }
+
+$(HANDOFF_WORK)/views/clock_%.tsv $(HANDOFF_WORK)/views/effective_%.sdc $(HANDOFF_WORK)/views/launch_%.tsv: $(HANDOFF_WORK)/views/downlink_synth_%.lib ;
+
+# ---------------------------------------------------------------- physical netlists
+$(HANDOFF_WORK)/netlist/%.phys.v: $(FINISHED)/%/final.odb scripts/handoff/phys_netlist.tcl $(FLOW_SETUP)
+	mkdir -p $(@D)
+	$(HANDOFF_ENV) LEVEL=$* RESULTS=$(FINISHED)/$* OUT=$@ \
+	  laypnr -exit scripts/handoff/phys_netlist.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -20 $(@D)/$*.log; rm -f $@; exit 1; }
