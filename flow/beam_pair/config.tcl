@@ -41,3 +41,9 @@ set CLOCK_TRUNK_LAYERS {M5 M6}
 
 # ---------------------------------------------------------------- placement
 set PLACE_DENSITY    0.62
+
+# ---------------------------------------------------------------- repair
+# Below a level of hierarchy the layout tool's timing adds about 8 ps to each
+# carry arc of the lanes' Doppler adders, which the partition alone does not
+# see, so their registers keep 55 ps more setup in hand (run flat_02).
+set REPAIR_MARGINS {*u_lane.frq_doppler*/CLK 75}

@@ -44,6 +44,7 @@ detailed_placement
 
 # ---------------------------------------------------------------- repair
 reread_constraints
+apply_repair_margins
 estimate_parasitics -placement
 report_scenes $RESULTS/cts.before_repair
 repair_timing -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN

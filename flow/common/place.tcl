@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 load_design floorplan
+apply_repair_margins
 
 # Padding and layer settings are not kept in the database.
 apply_cell_padding

@@ -96,6 +96,23 @@ proc load_design {{stage ""}} {
   read_constraints
 }
 
+# Setup uncertainty on the clock pins of REPAIR_MARGINS
+# {pattern ps ...}, in place of the constraints' own, for the
+# stages that repair. The final stage, the views and sign-off read the
+# constraints alone.
+proc apply_repair_margins {} {
+  global REPAIR_MARGINS
+  if {![info exists REPAIR_MARGINS]} { return }
+  foreach {pattern uncertainty} $REPAIR_MARGINS {
+    set pins [get_pins -hierarchical $pattern]
+    if {[llength $pins] == 0} {
+      error "repair margins: no pin matches $pattern"
+    }
+    set_clock_uncertainty -setup $uncertainty $pins
+    puts "repair margins: setup uncertainty $uncertainty ps on [llength $pins] pins of $pattern"
+  }
+}
+
 proc save_stage {stage} {
   global RESULTS
   write_db  $RESULTS/$stage.odb
