@@ -327,7 +327,11 @@ rule-reports: $(RULE_DEF_beam_pair) $(RULE_DEF_downlink_synth)
 # Views and files for chip integration, from the finished layouts of both
 # levels and their sign-off parasitics, gathered in $(HANDOFF) with a
 # manifest. check-handoff times the released top views in a one-instance
-# wrapper against the top's final layout, at the slow and fast corners.
+# wrapper against the top's final layout, at the slow and fast corners. The
+# APB ports on pclk are held to 25 ps, because the view gives the pclk pin
+# as a load without the resistance of its net to the first buffer, and the
+# layout tool's delays on the long APB decode paths run up to 15 ps above
+# those of the sign-off timer; their budgets are 5 ns.
 HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(addprefix $(FINISHED)/$(level)/final.,odb def gds v) \
                     $(HANDOFF_WORK)/netlist/$(level).phys.v) \
                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/views/downlink_synth_$(corner).lib \
@@ -343,6 +347,7 @@ handoff: $(HANDOFF_INPUTS)
 	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --driving-cell $(HANDOFF_DRIVING_CELL) -o $(HANDOFF)
 
 check-handoff: $(HANDOFF)/MANIFEST.tsv
+	@rm -rf $(HANDOFF_CHECK)
 	@mkdir -p $(HANDOFF_CHECK)
 	python3 scripts/handoff/wrapper.py $(HANDOFF)/lef/downlink_synth.lef -o $(HANDOFF_CHECK)/wrapper.v
 	@for corner in SS FF; do \
@@ -354,7 +359,9 @@ check-handoff: $(HANDOFF)/MANIFEST.tsv
 	  WRAPPER=$(HANDOFF_CHECK)/wrapper.v WRAPPER_TOP=downlink_synth_wrapper \
 	    $(HANDOFF_TIMING) > $(HANDOFF_CHECK)/view_$$corner.log 2>&1 || exit 1; \
 	done
-	python3 scripts/handoff/compare_views.py $(HANDOFF_CHECK) --corner SS --corner FF
+	python3 scripts/handoff/compare_views.py $(HANDOFF_CHECK) --corner SS --corner FF --port-tolerance "apb_*=25" \
+	  --exclude "rst_n=reset bound without clock latency, not held by a view" \
+	  --exclude "presetn=reset bound without clock latency, not held by a view"
 
 help: help-handoff
 help-handoff:

@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+# ============================================================================
+# correct_view.py : clock latency of a view's clock-to-output arcs
+# ============================================================================
+"""Puts the launching register's late and early clock latency into a view.
+
+The view writer builds each clock-to-output arc from the midway clock
+latency of the launching register, halfway between its early and late
+arrival, so the late arc is short and the early arc long by half that
+spread. The correction adds half the spread of the worst late path's
+register to the late arcs of the output, and takes half the spread of the
+worst early path's register off its early arcs (the groups that carry an
+sdf_cond, as the writer marks them). A path from a partition's output adds
+half the spread of the partition's own clock tree, from its view.
+
+The clock tree paths of each clock pin are moved so that at zero slew they
+give the mean early and late arrival at the level's own registers, which
+the port budgets count from. Transitions and checks stay as written.
+"""
+
+import argparse
+import re
+import sys
+
+
+def tree_paths(path):
+    """{kind: (slews, values)} of the clock pin's min and max clock tree path, rise, in a block view."""
+    text = open(path).read()
+    templates = {name: [float(v) for v in index.split(",")] for name, index in re.findall(
+        r'lu_table_template\((\S+?)\)\s*\{[^}]*?index_1\("([^"]+)"\)', text)}
+    found = {}
+    for kind in ("min", "max"):
+        match = re.search(rf"timing_type : {kind}_clock_tree_path;\s*cell_rise\((\S+?)\)\s*\{{\s*values\(\"([^\"]+)\"\)", text)
+        if not match:
+            sys.exit(f"{path}: no {kind}_clock_tree_path")
+        found[kind] = (templates[match.group(1)], [float(v) for v in match.group(2).split(",")])
+    return found
+
+
+def lookup(table, slew):
+    slews, values = table
+    for at in range(len(slews) - 1):
+        if slew <= slews[at + 1] or at == len(slews) - 2:
+            share = (slew - slews[at]) / (slews[at + 1] - slews[at])
+            return values[at] + share * (values[at + 1] - values[at])
+
+
+def read_launch(path, blocks):
+    """{(port, side): half spread in ps} from the view session's launch table.
+
+    A path that starts at a partition's output adds half the spread of the
+    partition's own clock tree, its view's late and early clock tree paths
+    at the slew of its clock pin.
+    """
+    found = {}
+    lines = open(path).read().splitlines()
+    if not lines or lines[0].split("\t")[:2] != ["port", "side"]:
+        sys.exit(f"{path}: not a launch table")
+    for line in lines[1:]:
+        port, side, start, register, master, early, late, slew = line.split("\t")
+        found[(port, side)] = (float(late) - float(early)) / 2
+        if master in blocks:
+            tree = blocks[master]
+            found[(port, side)] += (lookup(tree["max"], float(slew)) - lookup(tree["min"], float(slew))) / 2
+    return found
+
+
+def shift_values(text, amount):
+    return re.sub(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?",
+                  lambda match: f"{float(match.group(0)) + amount:.2f}".rstrip("0").rstrip("."), text)
+
+
+def read_pin_means(path):
+    """{clock: (mean early, mean late)} from the pin, in ps, of the view session."""
+    found = {}
+    for line in open(path).read().splitlines()[1:]:
+        words = line.split("\t")
+        if len(words) == 5 and words[1] == "pin_mean":
+            found[words[0]] = (float(words[3]), float(words[4]))
+    if not found:
+        sys.exit(f"{path}: no pin_mean rows")
+    return found
+
+
+def tree_shifts(text, means):
+    """{(clock pin, kind): shift} that sets each clock tree path at zero slew to the mean arrival."""
+    shifts = {}
+    for clock, (early, late) in means.items():
+        body = re.search(rf'pin\("{re.escape(clock)}"\)\s*\{{(.*?)\n    \}}', text, re.S)
+        if not body:
+            sys.exit(f"no pin {clock} in the view")
+        for kind, mean in (("min", early), ("max", late)):
+            match = re.search(rf"timing_type : {kind}_clock_tree_path;\s*cell_rise\(\S+?\)\s*\{{\s*values\(\"([-\d.]+)",
+                              body.group(1))
+            if not match:
+                sys.exit(f"no {kind}_clock_tree_path on {clock}")
+            shifts[(clock, kind)] = mean - float(match.group(1))
+    return shifts
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("liberty")
+    parser.add_argument("--launch", required=True, help="launch_CORNER.tsv of the view session")
+    parser.add_argument("--block", action="append", default=[], metavar="MASTER=LIB",
+                        help="timing view of a hardened block of the same corner")
+    parser.add_argument("--clock-arrival", required=True, help="clock_CORNER.tsv of the view session")
+    parser.add_argument("-o", "--output", required=True)
+    args = parser.parse_args()
+
+    blocks = {}
+    for entry in args.block:
+        master, path = entry.split("=", 1)
+        blocks[master] = tree_paths(path)
+    launch = read_launch(args.launch, blocks)
+    text = open(args.liberty).read()
+    trees = tree_shifts(text, read_pin_means(args.clock_arrival))
+    out, pin, group, shift, corrected = [], None, None, None, set()
+    in_values = False
+    for line in text.splitlines():
+        stripped = line.strip()
+        found = re.match(r'pin\("(.+)"\)', stripped)
+        if found:
+            pin = found.group(1)
+        if stripped.startswith("timing()"):
+            group = {"type": None, "early": False}
+            shift = None
+        elif group is not None and stripped.startswith("timing_type"):
+            group["type"] = stripped.split(":")[1].strip(" ;")
+        elif group is not None and stripped.startswith("sdf_cond"):
+            group["early"] = True
+        elif group is not None and re.match(r"cell_(rise|fall)\(", stripped):
+            side = "min" if group["early"] else "max"
+            kind = (group["type"] or "").replace("_clock_tree_path", "")
+            if (pin, kind) in trees:
+                shift = trees[(pin, kind)]
+                corrected.add((pin, kind))
+            elif group["type"] in ("rising_edge", "falling_edge") and (pin, side) in launch:
+                amount = launch[(pin, side)]
+                shift = amount if side == "max" else -amount
+                corrected.add((pin, side))
+            else:
+                shift = None
+        elif re.match(r"(rise|fall)_transition\(", stripped):
+            shift = None
+
+        if shift is not None and (stripped.startswith("values(") or in_values):
+            line = shift_values(line, shift) if not stripped.startswith("values(") else \
+                line.replace(stripped, "values(" + shift_values(stripped[len("values("):], shift))
+            in_values = not stripped.endswith(");")
+        out.append(line)
+
+    missing = sorted((set(launch) | set(trees)) - corrected)
+    if missing:
+        sys.exit(f"no clock-to-output arc for {len(missing)} launch entries, first {missing[0]}")
+    out.insert(1, "/* Clock-to-output arcs and clock tree paths corrected by scripts/handoff/correct_view.py. */")
+    with open(args.output, "w") as handle:
+        handle.write("\n".join(out) + "\n")
+    print(f"{args.output}: {len(corrected) - len(trees)} clock-to-output arc groups and "
+          f"{len(trees)} clock tree paths corrected")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
