@@ -222,40 +222,107 @@ two-state contents of every flop and memory of the design, with seeds 1 to 3.
 3.2 Mutants that no port shows
 ------------------------------
 
-The mutation analysis of the sign-off command leaves the mutants below alive.
-Each changes only state that the ports cannot see under stimulus that keeps to
-the interface specification, so no run can catch it.
+The mutation analysis of the sign-off command reads the RTL without its
+assertions, flattens the level into one netlist in which every mutant is a
+switch chosen by ``+signoff_mutant=N``, and runs the sign-off bench on it.
+That netlist keeps no internal names, only the instances of the memory
+macros and cells. The design check allows the sign-off bench no ``bind`` and
+no reference inside the design, so there a mutant can be caught only at the
+top's ports. Mutants 0 to 29 are drawn over all modules and 90 to 109 in
+control logic. The last whole runs (``bp_signoff_02``, ``dls_signoff_03``)
+and the mutation runs of ``mutants_01`` leave the mutants below alive.
 
-=======================================  ===================================  ==================================================
-Place                                    Change                               Why no port shows it
-=======================================  ===================================  ==================================================
-``time_base_fanout``, ``filled[2]``      stuck at 1, so the time-base fill    ``s_axis_tready`` also waits for every partition's
-                                         ends 3 cycles early                  ready, which rises 44 cycles after the partition
-                                                                              reset ends, 3 cycles after the top's. Only a core
-                                                                              reset shorter than 4 cycles, far below the minimum
-                                                                              of 16, would let the earlier fill show.
-``stream_lane``, ``sum_valid`` of        stuck at 1                           A few slots enter the last stages early in the
-partition 4, lane 0                                                           first cycles after a reset. Their live bits are
-                                                                              clear, so they give zero samples and write the clean
-                                                                              context that the slot gets at its first regular
-                                                                              visit. A partial first frame that this closes in the
-                                                                              beam accumulator arrives alone at the collector,
-                                                                              which marks the frame not live, and its sum is zero.
-``stream_lane``, ``mem_valid`` of        reset value 1                        One idle slot enters the pipeline in the first cycle
-partition 0, lane 3                                                           after a reset, before its first regular visit, with
-                                                                              the same zero sample and clean write-back. Lane 3
-                                                                              drives no accumulator strobe.
-``stream_lane``, ``part_valid`` of       reset value 1                        As for ``mem_valid`` above, four stages later.
-partition 0, lane 3                                                           The slot registers of the pipeline have no reset
-                                                                              and shift through the reset, so the extra entry
-                                                                              carries the slot that a regular entry would carry
-                                                                              there, with its live bit clear.
-``sram_256x64`` of the scheduler,        write enable stuck at 1, so every    The macro returns the old word on a write, so the
-``u_descriptor_second``                  arming read also writes              read still sees the stored second half. The word
-                                                                              written over belongs to the entry that this read
-                                                                              frees, and an entry becomes valid again only
-                                                                              through a new second half, which replaces it.
-=======================================  ===================================  ==================================================
+=========================  =======================================  ===================================  ==================================================
+Mutant                     Place                                    Change                               Why no port shows it
+=========================  =======================================  ===================================  ==================================================
+``downlink_synth`` 15      ``time_base_fanout``, ``filled[2]``      stuck at 1, so the time-base fill    ``s_axis_tready`` also waits for every partition's
+                                                                    ends 3 cycles early                  ready, which rises 44 cycles after the partition
+                                                                                                         reset ends, 3 cycles after the top's. Only a core
+                                                                                                         reset shorter than 4 cycles, far below the minimum
+                                                                                                         of 16, would let the earlier fill show.
+``downlink_synth`` 106     ``stream_lane``, ``sum_valid`` of        stuck at 1                           A few slots enter the last stages early in the
+                           partition 4, lane 0                                                           first cycles after a reset. Their live bits are
+                                                                                                         clear, so they give zero samples and write the clean
+                                                                                                         context that the slot gets at its first regular
+                                                                                                         visit. A partial first frame that this closes in the
+                                                                                                         beam accumulator arrives alone at the collector,
+                                                                                                         which marks the frame not live, and its sum is zero.
+``downlink_synth`` 108     ``stream_lane``, ``mem_valid`` of        reset value 1                        One idle slot enters the pipeline in the first cycle
+                           partition 0, lane 3                                                           after a reset, before its first regular visit, with
+                                                                                                         the same zero sample and clean write-back. Lane 3
+                                                                                                         drives no accumulator strobe.
+``beam_pair`` 103          ``stream_lane``, ``part_valid`` of       reset value 1                        As for ``mem_valid`` above, four stages later.
+                           lane 3                                                                        The slot registers of the pipeline have no reset
+                                                                                                         and shift through the reset, so the extra entry
+                                                                                                         carries the slot that a regular entry would carry
+                                                                                                         there, with its live bit clear.
+``beam_pair`` 6            ``sram_256x64`` of the scheduler,        write enable stuck at 1, so every    The macro returns the old word on a write, so the
+                           ``u_descriptor_second``                  arming read also writes              read still sees the stored second half. The word
+                                                                                                         written over belongs to the entry that this read
+                                                                                                         frees, and an entry becomes valid again only
+                                                                                                         through a new second half, which replaces it.
+=========================  =======================================  ===================================  ==================================================
+
+3.3 Checkers on the memory pins
+-------------------------------
+
+Four of these mutants break a rule of the design that the pins of a memory
+macro show. Two checkers in ``tb/`` are bound to the project's memory
+models and judge those rules in every instance, as listed below.
+
+===========================  ======================  =========================================================
+Checker                      Bound to                Rule and assertions
+===========================  ======================  =========================================================
+``context_write_check``      ``fakeregfile_32x46``   A lane writes a context word only as the write-back of its
+                                                     own read of that word, at most 31 cycles after the read
+                                                     (specification 4.2), so after a reset no slot is written
+                                                     before its first regular visit. ``write_after_read``
+                                                     fails on a write with no such read since the last reset
+                                                     or write-back. The lane reads in every cycle outside
+                                                     reset, so an idle read port marks the reset.
+``descriptor_entry_check``   ``fakeram_256x64``      A descriptor entry is written only when a second half is
+                                                     stored in it, and holds it until the arming read that frees
+                                                     it (interface 1.2, specification 4.9). ``store_on_free``
+                                                     fails on a store into an entry not yet read, and
+                                                     ``read_on_stored`` on a read of an entry with nothing
+                                                     stored. The record is cleared while ``rst_n`` is low,
+                                                     because a core reset frees every entry.
+===========================  ======================  =========================================================
+
+The targets of ``tools/sim.mk`` compile every file of ``tb/``, so
+``make bench``, ``make xcheck`` and ``make random-start`` run both checkers.
+The bench lists of the sign-off configurations (``design.json`` and
+``designs/beam_pair.json``) leave them out, because the design check counts
+each ``bind`` as reaching inside the design and fails. The sign-off
+mutation figures are therefore unchanged, and the mutants stay listed above.
+
+Each mutant was applied by hand to a copy of the RTL and the eleven runs of
+``make bench`` were made on it (``mutants_01``). The results are given
+below. With the checkers, every run passes on the design, and so do
+``make xcheck``, ``make random-start`` and three random starts of
+``workload``, ``reset_core`` and ``reset_both``.
+
+=========================  ======================  ===================  =========================================
+Mutant                     Assertion               Runs failed          Notes
+=========================  ======================  ===================  =========================================
+``downlink_synth`` 15      none                    0 of 11              no rule holds at the ports or pins that
+                                                                        the change breaks
+``downlink_synth`` 106     ``write_after_read``    11 of 11             in partition 4, lane 0 alone
+``downlink_synth`` 108     ``write_after_read``    11 of 11             in partition 0, lane 3 alone
+``beam_pair`` 103          ``write_after_read``    11 of 11             in lane 3 of every partition
+``beam_pair`` 6            ``store_on_free``       9 of 11              ``reset_apb`` and ``reset_pulse`` arm no
+                                                                        descriptor
+=========================  ======================  ===================  =========================================
+
+The RTL's own assertion ``lanes_in_step`` of ``beam_pair`` also fails under
+mutants 103, 106 and 108, because one lane's sample strobe leaves step with
+the others. The mutation analysis drops the RTL's assertions, so it does not
+count there either.
+
+Mutant 15 stays listed without a checker. The four stages of the time-base
+pipeline have no reset, so they fill during any core reset of the minimum
+length, and ``s_axis_tready`` waits for the partitions besides. A check of
+the fill flag could only restate that it is a four-stage shift register.
 
 4 Review findings
 =================

@@ -34,3 +34,4 @@ dls_final_04,2026-12-26,downlink_synth,gds,8.6,0.0,8.6,0,0,7165.2,39a863b
 dls_signoff_03,2026-12-26,downlink_synth,signoff PASS,19.0,0.0,8.6,0,0,7166.9,95f8512
 rule_reports_01,2026-12-26,both,rule reports PASS,,,,,,,d531c0c
 flat_02,2026-12-26,downlink_synth,final,-29.0,-89.9,7.6,,,,ae635b9+
+mutants_01,2026-12-26,both,mutants PASS (5 survivors kept),,,,,,,0e262d3
