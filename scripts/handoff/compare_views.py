@@ -18,7 +18,6 @@ be read.
 
 import argparse
 import fnmatch
-import re
 import sys
 from pathlib import Path
 
