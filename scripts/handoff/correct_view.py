@@ -10,8 +10,9 @@ arrival, so the late arc is short and the early arc long by half that
 spread. The correction adds half the spread of the worst late path's
 register to the late arcs of the output, and takes half the spread of the
 worst early path's register off its early arcs (the groups that carry an
-sdf_cond, as the writer marks them). A path from a partition's output adds
-half the spread of the partition's own clock tree, from its view.
+sdf_cond, as the writer marks them). For a path from a partition's output
+the writer also takes the partition's early arc into the late arc and its
+late arc into the early one, so the spread of those two arcs joins.
 
 The clock tree paths of each clock pin are moved so that at zero slew they
 give the mean early and late arrival at the level's own registers, which
@@ -23,34 +24,39 @@ import re
 import sys
 
 
-def tree_paths(path):
-    """{kind: (slews, values)} of the clock pin's min and max clock tree path, rise, in a block view."""
-    text = open(path).read()
-    templates = {name: [float(v) for v in index.split(",")] for name, index in re.findall(
-        r'lu_table_template\((\S+?)\)\s*\{[^}]*?index_1\("([^"]+)"\)', text)}
-    found = {}
-    for kind in ("min", "max"):
-        match = re.search(rf"timing_type : {kind}_clock_tree_path;\s*cell_rise\((\S+?)\)\s*\{{\s*values\(\"([^\"]+)\"\)", text)
-        if not match:
-            sys.exit(f"{path}: no {kind}_clock_tree_path")
-        found[kind] = (templates[match.group(1)], [float(v) for v in match.group(2).split(",")])
-    return found
+def output_spreads(path):
+    """{pin: late minus early clock-to-output arc} of a block view, in ps.
 
-
-def lookup(table, slew):
-    slews, values = table
-    for at in range(len(slews) - 1):
-        if slew <= slews[at + 1] or at == len(slews) - 2:
-            share = (slew - slews[at]) / (slews[at + 1] - slews[at])
-            return values[at] + share * (values[at + 1] - values[at])
+    The first value of each arc's cell_rise table is taken, at the smallest
+    clock slew and load.
+    """
+    arcs, pin, early, edge = {}, None, False, False
+    for line in open(path).read().splitlines():
+        stripped = line.strip()
+        match = re.match(r'pin\("(.+)"\)', stripped)
+        if match:
+            pin = match.group(1)
+        elif stripped.startswith("timing()"):
+            early, edge = False, False
+        elif stripped.startswith("sdf_cond"):
+            early = True
+        elif stripped.startswith("timing_type : rising_edge"):
+            edge = True
+        elif stripped.startswith("cell_rise(") and edge:
+            arcs.setdefault(pin, {})["pending"] = "early" if early else "late"
+        elif stripped.startswith("values(") and "pending" in arcs.get(pin, {}):
+            first = stripped[len('values("'):].split(",")[0].strip('");\\')
+            arcs[pin][arcs[pin].pop("pending")] = float(first)
+    return {pin: values["late"] - values["early"] for pin, values in arcs.items()
+            if "early" in values and "late" in values}
 
 
 def read_launch(path, blocks):
-    """{(port, side): half spread in ps} from the view session's launch table.
+    """{(port, side): correction in ps} from the view session's launch table.
 
-    A path that starts at a partition's output adds half the spread of the
-    partition's own clock tree, its view's late and early clock tree paths
-    at the slew of its clock pin.
+    A path that starts at a partition's output gets the partition's early
+    arc in the late model arc and its late arc in the early one, so the
+    whole spread of that output's two arcs in the partition's view joins.
     """
     found = {}
     lines = open(path).read().splitlines()
@@ -60,8 +66,10 @@ def read_launch(path, blocks):
         port, side, start, register, master, early, late, slew = line.split("\t")
         found[(port, side)] = (float(late) - float(early)) / 2
         if master in blocks:
-            tree = blocks[master]
-            found[(port, side)] += (lookup(tree["max"], float(slew)) - lookup(tree["min"], float(slew))) / 2
+            block_pin = start.split("/", 1)[1]
+            if block_pin not in blocks[master]:
+                sys.exit(f"{master} view has no early and late arcs on {block_pin}")
+            found[(port, side)] += blocks[master][block_pin]
     return found
 
 
@@ -111,7 +119,7 @@ def main():
     blocks = {}
     for entry in args.block:
         master, path = entry.split("=", 1)
-        blocks[master] = tree_paths(path)
+        blocks[master] = output_spreads(path)
     launch = read_launch(args.launch, blocks)
     text = open(args.liberty).read()
     trees = tree_shifts(text, read_pin_means(args.clock_arrival))
