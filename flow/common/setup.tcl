@@ -100,16 +100,32 @@ proc load_design {{stage ""}} {
 # {pattern ps ...}, in place of the constraints' own, for the
 # stages that repair. The final stage, the views and sign-off read the
 # constraints alone.
+#
+# OUTPUT_HOLD_MARGINS {clock ps ports ...} sets the minimum output delay of
+# those ports in every mode, against the same mean-arrival reference as the
+# constraints; a negative value asks for more hold.
 proc apply_repair_margins {} {
-  global REPAIR_MARGINS
-  if {![info exists REPAIR_MARGINS]} { return }
-  foreach {pattern uncertainty} $REPAIR_MARGINS {
-    set pins [get_pins -hierarchical $pattern]
-    if {[llength $pins] == 0} {
-      error "repair margins: no pin matches $pattern"
+  global REPAIR_MARGINS OUTPUT_HOLD_MARGINS SCENE_MODES
+  if {[info exists REPAIR_MARGINS]} {
+    foreach {pattern uncertainty} $REPAIR_MARGINS {
+      set pins [get_pins -hierarchical $pattern]
+      if {[llength $pins] == 0} {
+        error "repair margins: no pin matches $pattern"
+      }
+      set_clock_uncertainty -setup $uncertainty $pins
+      puts "repair margins: setup uncertainty $uncertainty ps on [llength $pins] pins of $pattern"
     }
-    set_clock_uncertainty -setup $uncertainty $pins
-    puts "repair margins: setup uncertainty $uncertainty ps on [llength $pins] pins of $pattern"
+  }
+  if {[info exists OUTPUT_HOLD_MARGINS]} {
+    foreach {mode corners} $SCENE_MODES {
+      set_mode $mode
+      foreach {clock margin patterns} $OUTPUT_HOLD_MARGINS {
+        set ports [get_ports $patterns]
+        set_output_delay {*}[at_mean_arrival $clock] -min $margin $ports
+        puts "repair margins: minimum output delay $margin ps on [llength $ports] ports in $mode"
+      }
+    }
+    set_mode [lindex $SCENE_MODES 0]
   }
 }
 

@@ -191,6 +191,7 @@ save_stage cts.unrepaired
 
 # ---------------------------------------------------------------- repair
 reread_constraints
+apply_repair_margins
 estimate_parasitics -placement
 report_scenes $RESULTS/cts.before_repair
 # Repair closes every end within reach rather than stopping at the worst

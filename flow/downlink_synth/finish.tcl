@@ -43,6 +43,13 @@ set CTS_MAX_SKEW      30
 set HOLD_MARGIN       6
 set SETUP_MARGIN      0
 
+# The port budgets count from the register at the mean clock arrival. In
+# flat timing the partitions' registers set that mean, and at the fast
+# corner the reference then lies about 38 ps after the one that the top
+# alone finds, so the top's outputs keep that much more hold in hand (a
+# minimum output delay of -40 ps in place of 0).
+set OUTPUT_HOLD_MARGINS {clk -40 {s_axis_tready dac_i[*] dac_q[*] dac_valid scan_out[*]}}
+
 # ---------------------------------------------------------------- routing
 set ROUTE_LAYER_ADJUSTMENT {}
 set TOP_ROUTING_LAYER      M7

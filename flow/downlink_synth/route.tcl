@@ -10,6 +10,7 @@ source $FLOW_DIR/clock_nets.tcl
 source $FLOW_DIR/../$LEVEL/finish.tcl
 load_scenes cts
 reread_constraints
+apply_repair_margins
 
 apply_cell_padding
 apply_routing_layers
