@@ -9,16 +9,16 @@ downlink_synth First Hand-off
 1 Run
 =====
 
-``make handoff`` and ``make check-handoff`` were run at commit ``da25180``
-on four threads. Both read the finished layouts as they stand: the partition
+``make handoff`` and ``make check-handoff`` were run at commit ``004005d``
+on four threads, from an empty hand-off folder. Both read the finished layouts as they stand: the partition
 of commit ``3ba1aee`` and the top routed from M2 at commit ``39a863b``, the
 layouts that ``bp_signoff_02`` and ``dls_signoff_03`` passed. The
 parasitics are those that these two sign-off runs extracted, and the DEFs
 that the sign-off runs exported are byte for byte the final DEFs. ``make -n
 handoff`` lists only the gathering step once the views exist, and the layout
 steps of the hand-off (``tools/handoff.mk``) name the layouts by full path,
-so no level is rebuilt. The three top views took 12 s each, the gathering
-step 27 s, and the check about 7 minutes, most of it in reading the top's
+so no level is rebuilt. The whole of ``make handoff`` took 79 s (12 s a
+top view), and the check about 7 minutes, most of it in reading the top's
 DEF at each corner.
 
 The hand-off folder holds 31 files, 1.51 GB, each listed in
@@ -89,7 +89,8 @@ Each view is written by the layout tool in a session of its own
 parasitics and ``constraints/downlink_synth/func.sdc`` with
 ``::timing_views`` set, so the driving cell is left out. Two faults of the
 writer were found by the check and are corrected in the released files by
-``scripts/handoff/correct_view.py``.
+``scripts/handoff/correct_view.py``, and a third shows on the paths that
+start in a partition.
 
 The clock-to-output arcs carry the midway clock latency of the launching
 register, halfway between its early and late arrival. For ``dac_i[0]`` at
@@ -100,9 +101,17 @@ plus the early and late data delay within 3 ps. Derates of 1.0, or of 1.5
 and 0.5 on the clock path alone, left these arcs unchanged while the setup
 arcs moved. The correction adds half the early-to-late spread of the worst
 late path's register to the late arcs, and takes half the spread of the
-worst early path's register off the early arcs. For the ``scan_out`` paths,
-which start in a partition, half the spread of the partition's own tree is
-added, from its view's clock tree paths.
+worst early path's register off the early arcs.
+
+The ``scan_out`` paths start at a partition's output. After the correction
+above they still read 19.8 ps early in setup and 18.2 ps late in hold at
+SS, and 10.4 ps and 9.4 ps at FF. These are the differences between the
+late and the early arc of the same output in the partition's view (19.7 to
+21.3 ps at SS, 9.5 to 10.5 ps at FF), so the writer takes the partition's
+early arc into the late model arc and its late arc into the early one. The
+correction adds that difference as well. A first correction that used half
+the spread of the partition's clock tree paths instead left ``scan_out[5]``
+5.53 ps off in hold at FF.
 
 The clock tree paths at FF gave 281.6 ps late against a mean late arrival
 of 254.3 ps at the top's registers, while at SS they lay near the mean. The
@@ -165,30 +174,26 @@ turns into a recovery arc against the clock pin, so the required times
 differ by about the clock latency (135.4 ps in the layout and 514.2 ps in
 the view for ``rst_n`` at SS). The chip bounds its own path to these pins.
 
-The check ends with ``VIEWS FAIL``. Lines of its table, one row for each
+The check ends with ``VIEWS PASS``. Lines of its table, one row for each
 kind, naming the port nearest its tolerance::
 
   corner  check                      port                                block_ps       view_ps  diff_ps  result
   SS      input required (setup)     apb_paddr[5]                        9379.08        9356.14  -22.94   pass
-  SS      output arrival (hold)      scan_out[5]                         560.08         557.32   -2.76    pass
-  SS      output arrival (setup)     s_axis_tready                       622.10         619.51   -2.59    pass
+  SS      output arrival (hold)      scan_out[6]                         583.88         579.53   -4.35    pass
+  SS      output arrival (setup)     scan_out[5]                         652.10         654.75   +2.65    pass
   SS      ports beyond tolerance     0 of 670 compared, 6 unconstrained                                   pass
   SS      clock latency clk late     mean of 10496 registers             406.73         405.31   -1.42    pass
-  FF      output arrival (hold)      scan_out[5]                         353.46         347.93   -5.53    FAIL
-  FF      output arrival (setup)     scan_out[5]                         410.32         414.69   +4.37    pass
-  FF      ports beyond tolerance     1 of 670 compared, 6 unconstrained                                   FAIL
+  FF      output arrival (hold)      dac_i[10]                           302.97         301.16   -1.81    pass
+  FF      output arrival (setup)     dac_i[10]                           350.80         352.18   +1.38    pass
+  FF      ports beyond tolerance     0 of 670 compared, 6 unconstrained                                   pass
   FF      clock latency clk late     mean of 10496 registers             260.50         259.71   -0.79    pass
-
-The one failing port is ``scan_out[5]`` in hold at FF, 0.53 ps beyond the
-tolerance. Its path starts in a partition, and the correction takes the
-partition's mean tree spread rather than that of the chain's last flop, so
-it overshoots. The view's early arrival is the earlier one, so it errs on
-the safe side for hold at the chip, but it stays a failure of this check.
+  VIEWS PASS
 
 The largest difference of arrival or required time in each group of ports
-is listed below, in ps. The APB figures are those of the two causes above,
-and both lie on the side of less slack in the view, except the APB outputs,
-whose arrival the view gives up to 8.0 ps early in setup and late in hold.
+is listed below, in ps. The APB figures are those of the two causes above.
+On the APB inputs both lie on the side of less slack in the view. The APB
+outputs are the exception, whose arrival the view gives up to 8.0 ps early
+in setup and late in hold.
 
 ======================================================  ======  ======
 Ports                                                   SS      FF
@@ -197,7 +202,7 @@ Ports                                                   SS      FF
 ``time_base``, ``scan_in``                              0.63    0.30
 ``s_axis_tready``                                       2.59    0.43
 ``dac_i``, ``dac_q``, ``dac_valid``                     2.11    1.81
-``scan_out``                                            2.76    5.53
+``scan_out``                                            4.35    1.57
 ``apb_pwdata``, ``apb_pwrite``                          0.93    0.46
 ``apb_prdata``, ``apb_pready``, ``apb_pslverr``         8.03    3.74
 ``apb_psel``                                            12.41   5.28
@@ -205,16 +210,17 @@ Ports                                                   SS      FF
 ======================================================  ======  ======
 
 The views as the layout tool wrote them, checked the same way, are compared
-below.
+below with the released ones.
 
 ==================================  ================  ================
 Figure                              As written        Released
 ==================================  ================  ================
 SS ports beyond tolerance           84 of 670         0 of 670
-FF ports beyond tolerance           84 of 670         1 of 670
-SS output arrival, setup (worst)    -32.82 ps         -2.59 ps
-SS output arrival, hold (worst)     +31.18 ps         -2.76 ps
-FF output arrival, setup (worst)    -20.56 ps         +4.37 ps
+FF ports beyond tolerance           84 of 670         0 of 670
+SS output arrival, setup (worst)    -32.82 ps         +2.65 ps
+SS output arrival, hold (worst)     +31.18 ps         -4.35 ps
+FF output arrival, setup (worst)    -20.56 ps         +1.38 ps
+FF output arrival, hold (worst)     +19.54 ps         -1.81 ps
 FF clock latency clk late           +26.49 ps         -0.79 ps
 ==================================  ================  ================
 

@@ -35,4 +35,4 @@ dls_signoff_03,2026-12-26,downlink_synth,signoff PASS,19.0,0.0,8.6,0,0,7166.9,95
 rule_reports_01,2026-12-26,both,rule reports PASS,,,,,,,d531c0c
 flat_02,2026-12-26,downlink_synth,final,-29.0,-89.9,7.6,,,,ae635b9+
 mutants_01,2026-12-26,both,mutants PASS (5 survivors kept),,,,,,,0e262d3
-handoff_01,2026-12-26,downlink_synth,handoff check FAIL (1 of 670 ports at FF),,,,,,,da25180
+handoff_01,2026-12-26,downlink_synth,handoff check PASS (0 of 670 ports beyond tolerance),,,,,,,004005d
