@@ -36,3 +36,4 @@ rule_reports_01,2026-12-26,both,rule reports PASS,,,,,,,d531c0c
 flat_02,2026-12-26,downlink_synth,final,-29.0,-89.9,7.6,,,,ae635b9+
 mutants_01,2026-12-26,both,mutants PASS (5 survivors kept),,,,,,,0e262d3
 handoff_01,2026-12-26,downlink_synth,handoff check PASS (0 of 670 ports beyond tolerance),,,,,,,004005d
+closure_01,2026-12-26,both,final (flat timing PASS),1.1,0.0,7.8,,,7677.5,1cc68ad

@@ -1,0 +1,100 @@
+.. ============================================================================
+.. closure_01.rst : placed top, flat timing and the repair margins
+.. ============================================================================
+
+==============================================
+Closure of the Placed Top and of Flat Timing
+==============================================
+
+1 Placed Top
+============
+
+The placed top read -187.7 ps (``dls_final_04``), on the paths from the
+``scan_in`` ports to the ``scan_in`` pins of three partitions across the
+die. The RTL ties them together until the chains are stitched, and the
+clock stage stitched them, so timing-driven placement and its repair were
+steered by a path that the routed top does not have. The top now has a
+placement script of its own (``flow/downlink_synth/place.tcl``). A first
+placement without timing gives the flops' locations, the chains are
+stitched by those locations as the clock stage did before, and the
+timing-driven placement and its repair then run on the stitched netlist.
+The repair may trade more area for slack on the spine, which is mostly
+free, and runs once more after legalizing, which had cost 5.1 ps on an
+adder cone of the IFFT.
+
+The table below gives the placed top's worst setup slack in the functional
+mode at the slow corner.
+
+=============================================  ===========  ==============
+Layout                                         Setup (ps)   Worst end
+=============================================  ===========  ==============
+``dls_final_04``, chains stitched at the tree  -187.7       ``u_part5/scan_in[1]``
+trial, stitched at placement, one repair       -12.3        ``u_ifft.product3_low[19]``
+trial, more area per period                    -5.1         ``u_ifft.b_out_q[17]``
+trial, second repair after legalizing          +0.2         none failing
+``try_m`` (the layouts of section 3)           met (+11.6 in hand)  none failing
+=============================================  ===========  ==============
+
+2 Repair Margins
+================
+
+Flat timing missed setup by 29.0 ps at the slow corner on the lanes'
+Doppler adders (``own_checks_03``). ``flat_02`` shows that the layout
+tool's timing adds a term for inputs that switch together to their carry
+arcs whenever the partition is an instance below a level of hierarchy,
+about 8 ps an arc, and that the partition alone never gets it. The
+partition's repair now keeps a setup uncertainty of 75 ps (the constraints'
+20 ps and 55 ps more) on the clock pins of the 60 ``frq_doppler``
+registers, at placement, at the tree and at routing. The final stage, the
+views and the sign-off command read the constraints alone.
+
+The first flat run on the rebuilt layouts then met setup (+2.0 ps at SS)
+but missed hold at the fast corner by 1.5 ps, on ``dac_q[9]`` and seven
+other core-clock outputs. The port budgets count from the register at the
+mean clock arrival. In flat timing that register is one of the partitions'
+(late arrival 294.4 ps at FF), while the top alone finds one of its own,
+about 38 ps earlier, because at FF the top's registers run 20 ps ahead of
+the partitions' (266.5 against 286.6 ps mean). The top's repair at the tree
+and at routing now sets a minimum output delay of -40 ps in place of 0 on
+the core-clock outputs (``s_axis_tready``, ``dac_*``, ``scan_out``), in
+both modes.
+
+3 Results
+=========
+
+Both levels were rebuilt at their pinned thread counts in a build folder of
+their own (``try_m``) and timed by the flat check (``make flat-timing``).
+The figures before come from ``own_checks_03`` on the layouts of
+``dls_final_04``.
+
+====================================  ==============  ==============
+Figure                                Before          ``try_m``
+====================================  ==============  ==============
+Partition final setup, flow (ps)      +10.6           +17.9
+Partition final hold, flow (ps)       +7.6            +7.8
+Partition cells, cell area (um2)      59,835, 9,326   59,545, 9,294
+Top final setup, flow (ps)            +8.6            +1.1
+Top final hold, flow (ps)             +8.6            +10.6
+Top cells, cell area (um2)            44,371, 7,165   48,588, 7,678
+Top SLVT share                        17.6 %          21.3 %
+Flat func SS setup / hold (ps)        -29.0 / +21.0   +1.1 / +20.7
+Flat func FF setup / hold (ps)        +156.6 / +7.6   +124.4 / +7.8
+Flat shift SS setup / hold (ps)       +115.7 / +21.0  +130.7 / +20.7
+Flat shift FF setup / hold (ps)       +416.3 / +7.6   +420.0 / +7.8
+====================================  ==============  ==============
+
+Every level of every flat run passed the annotation check (no loaded net
+without parasitics, none joined wrongly). The worst flat setup path is now
+the top's own (+1.1 ps, as the top alone), and the worst partition path
+lies above it.
+
+4 Not Checked
+=============
+
+The margin covers the ``frq_doppler`` registers only, where the term was
+seen to cost more than the partition's slack. The term falls on other
+adders too (166 of 3,114 in the partition alone), and a later change can
+move it, so every flat run must be read again after a rebuild. The
+``try_m`` layouts were copied into the main build folder for the record
+runs of the sign-off figures. The whole sign-off runs on them are in the
+closing run's record.
