@@ -25,15 +25,15 @@ adder cone of the IFFT.
 The table below gives the placed top's worst setup slack in the functional
 mode at the slow corner.
 
-=============================================  ===========  ==============
-Layout                                         Setup (ps)   Worst end
-=============================================  ===========  ==============
-``dls_final_04``, chains stitched at the tree  -187.7       ``u_part5/scan_in[1]``
-trial, stitched at placement, one repair       -12.3        ``u_ifft.product3_low[19]``
-trial, more area per period                    -5.1         ``u_ifft.b_out_q[17]``
-trial, second repair after legalizing          +0.2         none failing
-``try_m`` (the layouts of section 3)           met (+11.6 in hand)  none failing
-=============================================  ===========  ==============
+=============================================  ==================  ===============================
+Layout                                         Setup (ps)          Worst end
+=============================================  ==================  ===============================
+``dls_final_04``, chains stitched at the tree  -187.7              ``u_part5/scan_in[1]``
+trial, stitched at placement, one repair       -12.3               ``u_ifft.product3_low[19]``
+trial, more area per period                    -5.1                ``u_ifft.b_out_q[17]``
+trial, second repair after legalizing          +0.2                none failing
+``try_m`` (the layouts of section 3)           met, +11.6 in hand  none failing
+=============================================  ==================  ===============================
 
 2 Repair Margins
 ================
