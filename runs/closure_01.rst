@@ -98,3 +98,30 @@ move it, so every flat run must be read again after a rebuild. The
 ``try_m`` layouts were copied into the main build folder for the record
 runs of the sign-off figures. The whole sign-off runs on them are in the
 closing run's record.
+
+5 Recorded Figures
+==================
+
+The sign-off figures in ``runs/signoff.csv`` were renewed on these layouts
+by ``signoff run NAME.toml --only
+size,placement,routing,power,slack,constrained,exceptions --record`` at each
+level (runs ``rec_bp_01`` and ``rec_dls_01``, both PARTIAL with every check
+passed). The table below gives the renewed figures.
+
+================  =======================  ==========================
+Figure            beam_pair                downlink_synth
+================  =======================  ==========================
+Setup slack       +22.1 ps (was +14.1)     +16.6 ps (was +19.0)
+Hold slack        +7.7 ps (was +7.5)       +10.1 ps (was +8.6)
+Cell area         9,325.5 um2              7,679.2 um2 (was 7,166.9)
+Wire length       343,274 um               475,392 um (was 433,745)
+Power             163.3 mW (was 163.8)     see below
+Synthesized cells 54,748                   33,786 (was 33,294)
+================  =======================  ==========================
+
+The top's run counted no partition power, because the partition's whole
+run on the new GDS did not exist yet, and gave 25.1 mW for the top's own
+cells alone. The top's power line therefore keeps the figure of its last
+whole run (1,006.7 mW, ``dls_signoff_03``). Counted the way a whole run
+counts it, six partitions at 163.3 mW and the top's 25.1 mW give
+1,004.8 mW, 0.2 % below it.

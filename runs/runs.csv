@@ -37,3 +37,5 @@ flat_02,2026-12-26,downlink_synth,final,-29.0,-89.9,7.6,,,,ae635b9+
 mutants_01,2026-12-26,both,mutants PASS (5 survivors kept),,,,,,,0e262d3
 handoff_01,2026-12-26,downlink_synth,handoff check PASS (0 of 670 ports beyond tolerance),,,,,,,004005d
 closure_01,2026-12-26,both,final (flat timing PASS),1.1,0.0,7.8,,,7677.5,1cc68ad
+rec_bp_01,2026-12-26,beam_pair,signoff PARTIAL (7 passed; figures recorded),22.1,0.0,7.7,0,,9325.5,52469c5
+rec_dls_01,2026-12-26,downlink_synth,signoff PARTIAL (7 passed; figures recorded),16.6,0.0,10.1,0,,7679.2,52469c5
