@@ -210,8 +210,8 @@ help:
 FORCE:
 
 # ---------------------------------------------------------------- own checks
-# Scan shift, flat timing and the targets that sign-off does not measure,
-# on the final layouts of both levels.
+# Scan shift, flat timing, the targets that sign-off does not measure and
+# the two layout rule reports, on the final layouts of both levels.
 CHECKS       := $(BUILD)/checks
 PARTITIONS   := u_part0 u_part1 u_part2 u_part3 u_part4 u_part5
 CELL_MODELS  := $(foreach family,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 \
@@ -259,7 +259,7 @@ scan-shift:
 	done; exit $$status
 
 flat-timing:
-	@$(MAKE) --no-print-directory -k $(foreach run,$(FLAT_RUNS),$(CHECKS)/flat/$(run).slack) > $(CHECKS)/flat.make.log 2>&1; \
+	@mkdir -p $(CHECKS); $(MAKE) --no-print-directory -k $(foreach run,$(FLAT_RUNS),$(CHECKS)/flat/$(run).slack) > $(CHECKS)/flat.make.log 2>&1; \
 	python3 scripts/check_flat_timing.py $(CHECKS)/flat --level-scenes $(BUILD)/downlink_synth/final.scenes
 
 check-targets:
@@ -278,6 +278,7 @@ own-checks:
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; \
+	$(MAKE) --no-print-directory rule-reports || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- sign-off
