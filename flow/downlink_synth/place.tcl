@@ -15,20 +15,23 @@ load_design floorplan
 apply_cell_padding
 apply_routing_layers
 
-# ---------------------------------------------------------------- first placement
+# ---------------------------------------------------------------- global
 # Without its chains the RTL ties each scan_in port to the scan_in pins of
 # three partitions across the die, a path that no register breaks and that
-# would steer timing-driven placement and repair. The chains are stitched
-# by the locations of a first placement, which is then redone with timing.
-global_placement -density $PLACE_DENSITY
+# would steer timing-driven placement and repair. The partitions' scan
+# inputs therefore leave the port nets first, and the chains are stitched by
+# the locations of the timing-driven placement, ahead of every repair.
+# Stitched before that placement, the chain nets drew each band's flops
+# into a line and stretched the spine's logic (-33 ps placed).
+foreach item [partition_chains $PARTITION_PATTERN $BUILD_DIR/$PARTITION/scan_chains.tsv] {
+  take_pin [dict get $item scan_in]
+}
+global_placement -timing_driven -density $PLACE_DENSITY
 
 # ---------------------------------------------------------------- scan chains
 stitch_top_chains $SCAN_CHAINS $SCAN_IN_PORT $SCAN_OUT_PORT $PARTITION_PATTERN \
   $BUILD_DIR/$PARTITION/scan_chains.tsv $SYNC_FIRST_STAGE pclk clk $LOCKUP_LATCH $SCAN_COLUMN \
   $RESULTS/scan_chains
-
-# ---------------------------------------------------------------- global
-global_placement -timing_driven -density $PLACE_DENSITY
 
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
