@@ -14,26 +14,29 @@ The placed top read -187.7 ps (``dls_final_04``), on the paths from the
 die. The RTL ties them together until the chains are stitched, and the
 clock stage stitched them, so timing-driven placement and its repair were
 steered by a path that the routed top does not have. The top now has a
-placement script of its own (``flow/downlink_synth/place.tcl``). A first
-placement without timing gives the flops' locations, the chains are
-stitched by those locations as the clock stage did before, and the
-timing-driven placement and its repair then run on the stitched netlist.
-The repair may trade more area for slack on the spine, which is mostly
-free, and runs once more after legalizing, which had cost 5.1 ps on an
-adder cone of the IFFT.
+placement script of its own (``flow/downlink_synth/place.tcl``). The
+partitions' scan inputs leave the port nets first, the timing-driven
+placement runs without any scan path, and the chains are stitched by its
+locations ahead of every repair. The repair may trade more area for slack
+on the spine, which is mostly free, and runs once more after legalizing.
 
-The table below gives the placed top's worst setup slack in the functional
-mode at the slow corner.
+Two earlier trials stitched the chains after a first placement without
+timing and then ran the timing-driven placement on the stitched netlist.
+The chain nets then drew the flops of each band into a line along the
+spine, and the APB event counters were stretched over 40 um. The table
+below gives the placed top's worst setup slack in the functional mode at
+the slow corner.
 
-=============================================  ==================  ===============================
-Layout                                         Setup (ps)          Worst end
-=============================================  ==================  ===============================
-``dls_final_04``, chains stitched at the tree  -187.7              ``u_part5/scan_in[1]``
-trial, stitched at placement, one repair       -12.3               ``u_ifft.product3_low[19]``
-trial, more area per period                    -5.1                ``u_ifft.b_out_q[17]``
-trial, second repair after legalizing          +0.2                none failing
-``try_m`` (the layouts of section 3)           met, +11.6 in hand  none failing
-=============================================  ==================  ===============================
+====================================================  ==========  ===============================
+Layout                                                Setup (ps)  Worst end
+====================================================  ==========  ===============================
+``dls_final_04``, chains stitched at the tree         -187.7      ``u_part5/scan_in[1]``
+stitched before timing-driven placement, one repair   -12.3       ``u_ifft.product3_low[19]``
+the same, more area per period                        -5.1        ``u_ifft.b_out_q[17]``
+the same, second repair after legalizing              +0.2        none failing
+the same, on the partition of section 2               -33.0       ``u_apb.counter[3][31]``
+stitched after timing-driven placement (final)        met         none failing
+====================================================  ==========  ===============================
 
 2 Repair Margins
 ================
@@ -59,34 +62,40 @@ and at routing now sets a minimum output delay of -40 ps in place of 0 on
 the core-clock outputs (``s_axis_tready``, ``dac_*``, ``scan_out``), in
 both modes.
 
+The first rule reports on these layouts failed the clock-tree layer rule in
+the partition: the router reached the input of ``clkbuf_4_5__f_clk`` over a
+0.35 um M4 jog from beside the cell, because the tree's double-spacing rule
+left no M5 track over the pin. The partition's trunk nets now route with the
+default rule, as the top's already did, and no trunk shape is off M5 and M6.
+
 3 Results
 =========
 
-Both levels were rebuilt at their pinned thread counts in a build folder of
-their own (``try_m``) and timed by the flat check (``make flat-timing``).
-The figures before come from ``own_checks_03`` on the layouts of
+Both levels were rebuilt at their pinned thread counts from these scripts
+and checked by ``make own-checks`` (run ``own_checks_04``, every line
+PASS). The figures before come from ``own_checks_03`` on the layouts of
 ``dls_final_04``.
 
 ====================================  ==============  ==============
-Figure                                Before          ``try_m``
+Figure                                Before          After
 ====================================  ==============  ==============
-Partition final setup, flow (ps)      +10.6           +17.9
+Partition final setup, flow (ps)      +10.6           +17.2
 Partition final hold, flow (ps)       +7.6            +7.8
-Partition cells, cell area (um2)      59,835, 9,326   59,545, 9,294
-Top final setup, flow (ps)            +8.6            +1.1
-Top final hold, flow (ps)             +8.6            +10.6
-Top cells, cell area (um2)            44,371, 7,165   48,588, 7,678
-Top SLVT share                        17.6 %          21.3 %
-Flat func SS setup / hold (ps)        -29.0 / +21.0   +1.1 / +20.7
-Flat func FF setup / hold (ps)        +156.6 / +7.6   +124.4 / +7.8
-Flat shift SS setup / hold (ps)       +115.7 / +21.0  +130.7 / +20.7
-Flat shift FF setup / hold (ps)       +416.3 / +7.6   +420.0 / +7.8
+Partition cells, cell area (um2)      59,835, 9,326   59,589, 9,299
+Top placed setup (ps)                 -187.7          met
+Top final setup, flow (ps)            +8.6            +8.5
+Top final hold, flow (ps)             +8.6            +9.3
+Flat func SS setup / hold (ps)        -29.0 / +21.0   +6.4 / +20.8
+Flat func FF setup / hold (ps)        +156.6 / +7.6   +133.3 / +7.8
+Flat shift SS setup / hold (ps)       +115.7 / +21.0  +130.1 / +20.8
+Flat shift FF setup / hold (ps)       +416.3 / +7.6   +417.4 / +7.8
+Top clock to partition pins, SS (ps)  218.6           240.4 (limit 250)
+Clock trunk shapes off their layers   0, 0            0, 0
 ====================================  ==============  ==============
 
 Every level of every flat run passed the annotation check (no loaded net
 without parasitics, none joined wrongly). The worst flat setup path is now
-the top's own (+1.1 ps, as the top alone), and the worst partition path
-lies above it.
+the top's own.
 
 4 Not Checked
 =============
@@ -105,23 +114,25 @@ closing run's record.
 The sign-off figures in ``runs/signoff.csv`` were renewed on these layouts
 by ``signoff run NAME.toml --only
 size,placement,routing,power,slack,constrained,exceptions --record`` at each
-level (runs ``rec_bp_01`` and ``rec_dls_01``, both PARTIAL with every check
-passed). The table below gives the renewed figures.
+level (runs ``rec_bp_02`` and ``rec_dls_02``, both PARTIAL with every check
+passed; ``rec_bp_01`` and ``rec_dls_01`` did the same on the trial layouts
+before the changes of the partition's trunk rule and the top's placement).
+The table below gives the renewed figures.
 
 ================  =======================  ==========================
 Figure            beam_pair                downlink_synth
 ================  =======================  ==========================
-Setup slack       +22.1 ps (was +14.1)     +16.6 ps (was +19.0)
-Hold slack        +7.7 ps (was +7.5)       +10.1 ps (was +8.6)
-Cell area         9,325.5 um2              7,679.2 um2 (was 7,166.9)
-Wire length       343,274 um               475,392 um (was 433,745)
+Setup slack       +21.5 ps (was +14.1)     +5.0 ps (was +19.0)
+Hold slack        +7.8 ps (was +7.5)       +9.0 ps (was +8.6)
+Cell area         9,330.7 um2              7,380.1 um2 (was 7,166.9)
+Wire length       343,287 um               466,692 um (was 433,745)
 Power             163.3 mW (was 163.8)     see below
-Synthesized cells 54,748                   33,786 (was 33,294)
+Synthesized cells 54,748                   33,845 (was 33,294)
 ================  =======================  ==========================
 
 The top's run counted no partition power, because the partition's whole
-run on the new GDS did not exist yet, and gave 25.1 mW for the top's own
+run on the new GDS did not exist yet, and gave 24.2 mW for the top's own
 cells alone. The top's power line therefore keeps the figure of its last
 whole run (1,006.7 mW, ``dls_signoff_03``). Counted the way a whole run
-counts it, six partitions at 163.3 mW and the top's 25.1 mW give
-1,004.8 mW, 0.2 % below it.
+counts it, six partitions at 163.3 mW and the top's 24.2 mW give
+1,004.0 mW, 0.3 % below it.

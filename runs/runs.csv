@@ -36,6 +36,9 @@ rule_reports_01,2026-12-26,both,rule reports PASS,,,,,,,d531c0c
 flat_02,2026-12-26,downlink_synth,final,-29.0,-89.9,7.6,,,,ae635b9+
 mutants_01,2026-12-26,both,mutants PASS (5 survivors kept),,,,,,,0e262d3
 handoff_01,2026-12-26,downlink_synth,handoff check PASS (0 of 670 ports beyond tolerance),,,,,,,004005d
-closure_01,2026-12-26,both,final (flat timing PASS),1.1,0.0,7.8,,,7677.5,1cc68ad
+closure_01,2026-12-26,both,final (flat timing PASS),6.4,0.0,7.8,,,7380.1,18192e3
 rec_bp_01,2026-12-26,beam_pair,signoff PARTIAL (7 passed; figures recorded),22.1,0.0,7.7,0,,9325.5,52469c5
 rec_dls_01,2026-12-26,downlink_synth,signoff PARTIAL (7 passed; figures recorded),16.6,0.0,10.1,0,,7679.2,52469c5
+rec_bp_02,2026-12-26,beam_pair,signoff PARTIAL (7 passed; figures recorded),21.5,0.0,7.8,0,,9330.7,18192e3
+rec_dls_02,2026-12-26,downlink_synth,signoff PARTIAL (7 passed; figures recorded),5.0,0.0,9.0,0,,7380.1,18192e3
+own_checks_04,2026-12-26,both,own checks PASS,6.4,0.0,7.8,,,,18192e3

@@ -5,34 +5,34 @@ beam_pair,bench_busy_to_ns,8096
 beam_pair,bench_dac_cycles_per_sample,4
 beam_pair,bench_start_latency_cycles,75
 beam_pair,bench_start_latency_spread_cycles,0
-beam_pair,cell_area_um2,9325.51
+beam_pair,cell_area_um2,9330.68
 beam_pair,core_area_um2,23063.9
 beam_pair,die_area_um2,24420.2
 beam_pair,excepted_endpoints,0
 beam_pair,exceptions,4
-beam_pair,hold_slack_ns,0.007726
+beam_pair,hold_slack_ns,0.007781
 beam_pair,period_ns,0.714
-beam_pair,power_mw,163.283
-beam_pair,setup_slack_ns,0.022145
+beam_pair,power_mw,163.293
+beam_pair,setup_slack_ns,0.021493
 beam_pair,synth_cells,54748
 beam_pair,timed_endpoints,52332
-beam_pair,wire_length_um,343274
+beam_pair,wire_length_um,343287
 downlink_synth,bench_active_streams,768
 downlink_synth,bench_busy_from_ns,2497.6
 downlink_synth,bench_busy_to_ns,8096
 downlink_synth,bench_dac_cycles_per_sample,4
 downlink_synth,bench_start_latency_cycles,75
 downlink_synth,bench_start_latency_spread_cycles,0
-downlink_synth,cell_area_um2,7679.2
+downlink_synth,cell_area_um2,7380.08
 downlink_synth,core_area_um2,171531
 downlink_synth,die_area_um2,175356
 downlink_synth,excepted_endpoints,1273
 downlink_synth,exceptions,17
-downlink_synth,hold_slack_ns,0.010113
+downlink_synth,hold_slack_ns,0.009027
 downlink_synth,max_delays_ns,10.714
 downlink_synth,period_ns,0.714
 downlink_synth,power_mw,1006.7
-downlink_synth,setup_slack_ns,0.016582
-downlink_synth,synth_cells,33786
+downlink_synth,setup_slack_ns,0.004999
+downlink_synth,synth_cells,33845
 downlink_synth,timed_endpoints,45102
-downlink_synth,wire_length_um,475392
+downlink_synth,wire_length_um,466692
