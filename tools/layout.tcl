@@ -14,8 +14,8 @@ proc build_clock_tree {root_buffer buffers max_slew max_skew} {
 
 # repair_design leaves the nets of ports under case analysis alone
 # (RSZ-9702), so the scan enable gets its buffer tree only with -case_ports.
-proc buffer_case_ports {} {
-  repair_design -case_ports
+proc buffer_case_ports {{slew_margin 0}} {
+  repair_design -case_ports -slew_margin $slew_margin
 }
 
 # ---------------------------------------------------------------- routing
