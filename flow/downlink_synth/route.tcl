@@ -48,6 +48,12 @@ report_scenes $RESULTS/route.global
 
 # ---------------------------------------------------------------- repair on global routes
 repair_timing -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN
+
+# The scan enable's buffer tree is built at the clock stage on placement
+# estimates, and repair leaves nets under case analysis alone. On the routed
+# top 33 of its flop pins reached 382 ps of slew at SS against 320 ps, so the
+# tree is repaired again on the global routes, with 10 % of the limit in hand.
+buffer_case_ports 10
 detailed_placement
 check_placement
 global_route -start_incremental
