@@ -53,16 +53,15 @@ section 3 count from the mean clock arrival at the block's registers, so the
 chip should take that mean as the block's clock latency.
 
 The figures below are late arrivals on extracted wires, derates included,
-from the flat timing of both final layouts in run ``own_checks_03``. They
-will be replaced by the figures of the released timing views.
+from the flat timing of both final layouts in run ``own_checks_05``.
 
 ======  ==============  ==============  =============  ==============  ==============
 Corner  ``clk`` pin to  Partition pin   ``clk`` pin    Mean of the     ``pclk`` pin
         partition pins  to registers    to any flop    ``clk`` flops   to its flops
 ======  ==============  ==============  =============  ==============  ==============
-SS      221.6 ps        197.7 ps        419.4 ps       400.1 ps        66.7 to 71.8 ps
-TT      184.0 ps        149.1 ps        333.1 ps       316.7 ps        49.6 to 53.7 ps
-FF      164.7 ps        124.3 ps        288.9 ps       271.6 ps        39.9 to 43.5 ps
+SS      228.8 ps        194.7 ps        423.1 ps       407.6 ps        81.3 to 86.8 ps
+TT      190.5 ps        146.9 ps        337.3 ps       322.0 ps        60.6 to 64.9 ps
+FF      170.7 ps        120.7 ps        291.4 ps       275.7 ps        48.8 to 52.5 ps
 Limit   250 ps          350 ps          650 ps
 ======  ==============  ==============  =============  ==============  ==============
 
@@ -142,9 +141,9 @@ M8     horizontal  1.6         5.4         one pair a pitch  inside the block, j
                                                              via arrays
 =====  ==========  ==========  ==========  ================  ======================================
 
-The block draws 1,006.7 mW in the sustained workload at the typical corner,
-982.9 mW of it in the six partitions (run ``dls_signoff_03``), which is
-1.44 A at 0.70 V.
+The block draws 1,004.0 mW in the sustained workload at the typical corner,
+979.8 mW of it in the six partitions (run ``closing_01``), which is
+1.43 A at 0.70 V.
 
 The static drop of the block is limited to 3 % of the supply on each rail,
 from the M9 pins to any cell. It is shared between the levels, because their
@@ -155,15 +154,15 @@ nominal supply and runs at the typical corner. The results are listed below.
 ==================  ================  ================  ================  ===================
 Level               Limit             Drop VDD          Drop VSS          Run
 ==================  ================  ================  ================  ===================
-Top                 2 % (14.0 mV)     1.145 %, 8.02 mV  1.152 %, 8.06 mV  ``dls_signoff_03``
-Partition           1 % (7.0 mV)      0.716 %, 5.01 mV  0.643 %, 4.50 mV  ``bp_signoff_02``
-Both levels, sum    3 % (21.0 mV)     1.86 %, 13.0 mV   1.80 %, 12.6 mV
-Left to the chip                      1.14 %, 8.0 mV    1.20 %, 8.4 mV
+Top                 2 % (14.0 mV)     1.141 %, 7.99 mV  1.148 %, 8.04 mV  ``closing_01``
+Partition           1 % (7.0 mV)      0.511 %, 3.58 mV  0.550 %, 3.85 mV  ``closing_01``
+Both levels, sum    3 % (21.0 mV)     1.65 %, 11.6 mV   1.70 %, 11.9 mV
+Left to the chip                      1.35 %, 9.4 mV    1.30 %, 9.1 mV
 ==================  ================  ================  ================  ===================
 
 The sums are upper bounds, since the worst places of the two levels do not
-coincide. The chip's grid may therefore drop up to 8.0 mV on ``VDD`` and
-8.4 mV on ``VSS`` at the block's M9 pins, at the typical corner and the
+coincide. The chip's grid may therefore drop up to 9.4 mV on ``VDD`` and
+9.1 mV on ``VSS`` at the block's M9 pins, at the typical corner and the
 workload's power, before any cell sees more than 3 %.
 
 6 Routing over the block
@@ -222,30 +221,31 @@ as synchronous inputs.
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Each chain starts with a
 band of the spine's flops and passes three partition chains of 3,150 or 3,151
 flops, east to west (Floorplan and Power Plan, section 2.9). The chains of
-the final layout are listed below (run ``own_checks_03``). Every flop inverts, so the data shifted out is the data
-shifted in, inverted when the chain length is odd.
+the final layout are listed below (run ``own_checks_05``). Every flop
+inverts, so the data shifted out is the data shifted in, inverted when the
+chain length is odd.
 
 =====  =======  =========  ===================================  =========
 Chain  Length   Top flops  Partition chains, in order           Out
 =====  =======  =========  ===================================  =========
-0      10,777   1,327      ``u_part5/2 u_part4/2 u_part3/2``    inverted
+0      10,777   1,324      ``u_part5/1 u_part4/1 u_part3/1``    inverted
 1      10,777   1,327      ``u_part5/3 u_part4/3 u_part3/3``    inverted
-2      10,777   1,324      ``u_part5/1 u_part4/1 u_part3/1``    inverted
+2      10,777   1,327      ``u_part5/2 u_part4/2 u_part3/2``    inverted
 3      10,778   1,328      ``u_part5/0 u_part4/0 u_part3/0``    unchanged
-4      10,777   1,327      ``u_part2/2 u_part1/2 u_part0/2``    inverted
+4      10,777   1,324      ``u_part2/1 u_part1/1 u_part0/1``    inverted
 5      10,777   1,327      ``u_part2/0 u_part1/0 u_part0/0``    inverted
-6      10,777   1,324      ``u_part2/1 u_part1/1 u_part0/1``    inverted
-7      10,777   1,327      ``u_part2/3 u_part1/3 u_part0/3``    inverted
+6      10,777   1,327      ``u_part2/3 u_part1/3 u_part0/3``    inverted
+7      10,777   1,327      ``u_part2/2 u_part1/2 u_part0/2``    inverted
 =====  =======  =========  ===================================  =========
 
 The chains hold 86,217 flops in all, so one load takes 10,778 shift cycles
 (107.8 us at 100 MHz). The 121 flops of the ``pclk`` domain form one segment
-of chain 5 (positions 35 to 155), between two lock-up latches
+of chain 5 (positions 32 to 152), between two lock-up latches
 (``DLLx1_ASAP7_75t_R``, transparent while their clock is low):
 ``scan_lockup_pclk_in`` on ``clk`` ahead of it and ``scan_lockup_pclk_out``
 on ``pclk`` after it. Both ``pclk`` and ``clk`` must therefore pulse in every
 shift cycle, and both scan ports of chain 5 stay on ``clk``. The simulated
-shift of run ``own_checks_03`` passed 128 bits through every chain of both
+shift of run ``own_checks_05`` passed 128 bits through every chain of both
 levels.
 
 9 Hand-off files
@@ -291,9 +291,25 @@ The items below were not checked, or rest on estimates.
   247 in the partition. The other windows were not checked.
 - The memories are black boxes in DRC and LVS, and their power is that of
   their Liberty views plus the specification's figure per macro.
-- Flat timing of both levels misses setup at the slow corner by 29.0 ps on six
-  paths inside the partitions (run ``own_checks_03``), which stays open in
-  ``signoff/pending``. Each level alone passes sign-off.
+- Flat timing of both levels meets setup and hold in both modes at SS and
+  FF, by +1.8 ps at the slow corner (run ``own_checks_05``). It is the
+  project's own check in the layout tool's timer, which adds a term for
+  inputs that switch together on some adder carry arcs of the partitions
+  that neither level's sign-off counts (run ``flat_02``).
+- The top's sign-off run on the released layout is still to be made. The
+  last whole run of the top (``closing_01``) failed on scan-enable slew,
+  which the layout of ``elec_01`` mends.
+- The partition's timing views are written by the layout tool's view writer,
+  whose clock-to-output arcs were found off by about half the launching
+  register's early-to-late clock spread in the top's views (run
+  ``handoff_01``). The top's views are corrected before release, the
+  partition's are not, and the top's sign-off times the partitions through
+  them. Flat timing, which reads both netlists, covers the same paths.
+- The block's constraints source the sign-off command's helper for the mean
+  clock arrival. A chip flow without it reads the boundary constraints of
+  ``sdc/`` instead, which give the same budgets as plain delays.
+- The hand-off folder was last checked (``make check-handoff``) on the
+  layouts before the closure changes (run ``handoff_01``).
 - The reserved-track report checks that no block shape overlaps a reserved
   track. The spacing of a chip wire on that track to block metal on the
   neighbouring tracks rests on the M7 track pitch and was not checked with a

@@ -13,21 +13,27 @@ of the time base and ingress. The design is SystemVerilog on the ASAP7 kit.
 
 ## Status
 
-Both levels pass the sign-off command: `beam_pair` and `downlink_synth`
-each end with SIGNOFF PASS on their final layouts. The block is not yet
-signed off as a whole, because two of the project's own targets that the
-command does not measure are still open (listed below and in
-`signoff/pending`).
+The closing run `closing_01` (`make signoff` in a fresh clone of commit
+`f5f12c6` with an empty build folder) ended with SIGNOFF PASS for
+`beam_pair` and SIGNOFF FAIL for `downlink_synth`, whose only failed check
+was `electrical`: 33 scan-enable pins of the spine's flops had up to 382 ps
+of slew at SS against 320 ps. Every own check of that run passed, flat
+timing across the hierarchy among them. Commit `00f63fa` repairs the scan
+enable's tree again on the top's global routes, and the top rebuilt with it
+passes `electrical` and `slack` alone (run `elec_01`). A whole run of the
+top on that layout has not been made yet, so the item stays in
+`signoff/pending`, and the block is not yet released.
 
-The figures come from these runs, all on the layouts built by
-`make final views LEVEL=beam_pair` (commit `3ba1aee`, unchanged since) and
-`make final LEVEL=downlink_synth` (commit `39a863b`, routed from M2). Each
-run has a record in `runs/`.
+The figures below come from these runs. Each has a record in `runs/`.
 
-- `bp_signoff_02`: `signoff run signoff/beam_pair.toml`, commit `3420ca3`
-- `dls_signoff_03`: `signoff run signoff/downlink_synth.toml`, commit `95f8512`
-- `own_checks_03`: `make own-checks`, `make check-clock` and `make equiv`, commit `39a863b`
-- `ci_01`: `.ci/run` on a fresh clone of commit `49a4c84`
+- `closing_01`: `make signoff` from a clean checkout of `f5f12c6` (both
+  whole sign-off runs and `make own-checks`)
+- `own_checks_04`: `make own-checks` and `make equiv` on the same layouts
+- `elec_01`: `signoff run signoff/downlink_synth.toml --only electrical,slack`
+  on the top of `00f63fa`
+- `handoff_01`, `rule_reports_01`: the hand-off views and the two rule
+  reports, on the layouts before the closure changes
+- `ci_02`: `.ci/run` on a fresh clone of `00f63fa`
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -35,51 +41,61 @@ run has a record in `runs/`.
 | Active streams in the workload | 768 | 768 | bench `workload` | met |
 | Start latency L | at most 192 cycles | 75 cycles | bench `latency` | met |
 | Latency spread over slots | 0 | 0 | bench `latency` | met |
-| Testbench runs | all pass | 11 of 11 | `bp_signoff_02`, `dls_signoff_03` | met |
-| Coverage of lines and branches | 90% | partition 98.8% / 96.7%, top 99.3% / 97.7% | `bp_signoff_02`, `dls_signoff_03` | met |
-| Mutants caught | 85% overall, 70% control | partition 29/30, 19/20; top 29/30, 18/20 | `bp_signoff_02`, `dls_signoff_03` | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `bp_signoff_02` | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `dls_signoff_03` | met |
-| Setup slack, every mode and corner | >= 0 | partition +14.1 ps, top +19.0 ps | `bp_signoff_02`, `dls_signoff_03` | met |
-| Hold slack, every mode and corner | >= 0 | partition +7.5 ps, top +8.6 ps | `bp_signoff_02`, `dls_signoff_03` | met |
-| Flat timing across the hierarchy | >= 0 | func SS -29.0 ps; func FF, shift SS and FF met | `own_checks_03` | open |
-| Static IR drop | 1% partition, 2% top | 0.72% partition, top 1.15% | `bp_signoff_02`, `dls_signoff_03` | met |
-| DRC, LVS | no marker | partition clean; top clean (360 of 1,800 windows) | `bp_signoff_02`, `dls_signoff_03` | met |
-| Clock insertion, pin to any flop | at most 650 ps | 419.4 ps (SS) | `own_checks_03` | met |
-| Top clock to partition pins | at most 250 ps | 218.6 ps (SS, top alone), 221.6 ps (SS, flat) | `own_checks_03` | met |
-| Partition clock tree | at most 350 ps | 197.7 ps (SS) | `own_checks_03` | met |
-| Clock trunk layers | M5/M6 partition, M6/M7 top | 0 shapes off the trunk layers at both levels | `own_checks_03` | met |
-| Reserved M7 tracks | no shape on one | 0 at both levels | `own_checks_03` | met |
-| Cell padding | one site beside cells of five or more signal pins | applied from the first placement | flow | met |
-| SLVT share, all cells | at most 28% | 11.9% | `own_checks_03` | met |
-| Partition utilization | 63% | 61.5% | `own_checks_03` | met |
-| Scan shift through every chain | pattern out unchanged or inverted | 4 partition and 8 top chains, 86,217 flops | `own_checks_03` | met |
-| Equivalence, final netlist to RTL | proved | proved at both levels | `own_checks_02`, `own_checks_03` | met |
-| CI | green | 22 passed, 0 failed, about 25 minutes | `ci_01` | met |
+| Testbench runs | all pass | 11 of 11 | `closing_01` | met |
+| Coverage of lines and branches | 90% | partition 98.8% / 96.7%, top 99.3% / 97.7% | `closing_01` | met |
+| Mutants caught | 85% overall, 70% control | partition 29/30, 19/20; top 29/30, 18/20 | `closing_01` | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `closing_01` | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, electrical (scan-enable slew); fixed layout passes electrical alone | `closing_01`, `elec_01` | open |
+| Setup slack, every mode and corner | >= 0 | partition +21.5 ps, top +5.0 ps | `closing_01` | met |
+| Hold slack, every mode and corner | >= 0 | partition +7.8 ps, top +9.0 ps | `closing_01` | met |
+| Flat timing across the hierarchy | >= 0 | func SS +6.4 ps, FF hold +7.8 ps; shift met | `closing_01` | met |
+| Placed top, func SS | >= 0 | met (was -187.7 ps) | `closure_01` | met |
+| Static IR drop | 1% partition, 2% top | 0.55% partition, 1.15% top | `closing_01` | met |
+| DRC, LVS | no marker | partition clean; top clean (360 of 1,800 windows) | `closing_01` | met |
+| Die area | 24,500 um2 partition, 176,000 um2 top | 24,420 um2, 175,356 um2 | `closing_01` | met |
+| Clock insertion, pin to any flop | at most 650 ps | 434.8 ps (SS) | `closing_01` | met |
+| Top clock to partition pins | at most 250 ps | 240.4 ps (SS, flat) | `closing_01` | met |
+| Partition clock tree | at most 350 ps | 194.7 ps (SS) | `closing_01` | met |
+| Clock trunk layers | M5/M6 partition, M6/M7 top | 0 shapes off the trunk layers at both levels | `closing_01` | met |
+| Reserved M7 tracks | no shape on one | 0 of 2,326 tracks | `closing_01` | met |
+| Cell padding | one site beside cells of five or more signal pins | no padded cell closer than its padding | `closing_01` | met |
+| SLVT share, all cells | at most 28% | 12.8% | `closing_01` | met |
+| Partition utilization | 63% | 61.4% | `closing_01` | met |
+| Scan shift through every chain | pattern out unchanged or inverted | 4 partition and 8 top chains, 86,217 flops | `closing_01` | met |
+| Equivalence, final netlist to RTL | proved | proved at both levels | `own_checks_04` | met |
+| CI | green, about 30 minutes | see `ci_02` | `ci_02` | see record |
 
 What is closed: the specification, the reference model, the RTL of both
 levels at full size with `LANES = 4` (768 streams, 90 SRAM macros), the
 testbench, full scan at both levels, both levels routed to GDS with the
-partition's GDS placed six times at the top, the sign-off command at both
-levels, the three layout rules (cell padding, reserved M7 tracks, clock
-trunk layers), and the equivalence of both final netlists to the RTL.
+partition's GDS placed six times at the top, the partition's sign-off, the
+three layout rules (cell padding, reserved M7 tracks, clock trunk layers),
+flat timing, the placed top's timing and the equivalence of both final
+netlists to the RTL. `make handoff` builds the hand-off folder (GDS, LEF,
+Liberty, netlists, SPEF, SDC, databases, with a manifest), described in
+the Integration Notes.
 
-What is open, each with its figure and reason in `signoff/pending`:
+What is open:
 
-- Flat timing at the slow corner misses by 29.0 ps on six paths inside the
-  partitions. The flat run in the layout tool adds a simultaneous-switching
-  delay of about 8 ps to each full-adder carry arc of those paths, which the
-  partition's own timing (+23.6 ps on the same path) and the sign-off
-  command do not add. The fix is setup margin in the partition's repair,
-  with new partition and top runs.
-- The top's placed design reads -187.7 ps, on the port-to-partition
-  `scan_in` paths that exist only until the clock stage stitches the chains.
+- The top's whole sign-off run on the layout of `00f63fa`, and with it the
+  clean `make signoff` and the release runs (`signoff run --release` at
+  both levels). The hand-off views and the rule reports were last built on
+  the layouts before the closure changes (`handoff_01`, `rule_reports_01`)
+  and must be built again on the released layouts.
+- Mutants 15, 106 and 108 at the top and 6 and 103 in the partition
+  survive the sign-off's mutation check. Four of them now fail an assertion
+  of the testbench (`mutants_01`), but the sign-off bench cannot hold those
+  checkers, as the Verification Plan, section 3.3, explains.
+- The partition's timing views come from the layout tool's view writer,
+  whose clock-to-output arcs were found wrong in the top's views
+  (`handoff_01`). The top's sign-off times the partitions through them; the
+  flat timing check, which reads both netlists, covers the same paths.
 
 **RTL freeze** is declared at the RTL of commit `3420ca3`. That commit made
 the last RTL change, to the APB handshake after a core reset of the minimum
-length, which the `reset_pulse` run found; the whole sign-off runs that
-followed call for no further RTL change. A later RTL change needs a reason
-from a report, a review or a failing test.
+length, which the `reset_pulse` run found; the runs since call for no
+further RTL change. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Layout of the repository
 
