@@ -63,7 +63,7 @@ The figures below come from these runs. Each has a record in `runs/`.
 | Partition utilization | 63% | 61.4% | `closing_01` | met |
 | Scan shift through every chain | pattern out unchanged or inverted | 4 partition and 8 top chains, 86,217 flops | `closing_01` | met |
 | Equivalence, final netlist to RTL | proved | proved at both levels | `own_checks_04` | met |
-| CI | green, about 30 minutes | see `ci_02` | `ci_02` | see record |
+| CI | green, about 30 minutes | 22 passed, 0 failed, 22 minutes | `ci_02` | met |
 
 What is closed: the specification, the reference model, the RTL of both
 levels at full size with `LANES = 4` (768 streams, 90 SRAM macros), the
