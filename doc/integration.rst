@@ -308,8 +308,9 @@ The items below were not checked, or rest on estimates.
 - The block's constraints source the sign-off command's helper for the mean
   clock arrival. A chip flow without it reads the boundary constraints of
   ``sdc/`` instead, which give the same budgets as plain delays.
-- The hand-off folder was last checked (``make check-handoff``) on the
-  layouts before the closure changes (run ``handoff_01``).
+- The hand-off folder was checked (``make check-handoff``) on the final
+  layouts with parasitics from a partial sign-off run (run ``handoff_02``),
+  since the top's whole run on them is still to be made.
 - The reserved-track report checks that no block shape overlaps a reserved
   track. The spacing of a chip wire on that track to block metal on the
   neighbouring tracks rests on the M7 track pitch and was not checked with a

@@ -46,3 +46,4 @@ closing_01,2026-12-26,both,make signoff: partition PASS; top FAIL (electrical on
 elec_01,2026-12-26,downlink_synth,signoff PARTIAL (electrical and slack passed),3.2,0.0,9.0,0,,,00f63fa
 own_checks_05,2026-12-26,both,own checks PASS,1.8,0.0,7.8,,,,00f63fa
 ci_02,2026-12-26,both,CI 22 passed 0 failed (1331 s),,,,,,,00f63fa
+handoff_02,2026-12-26,downlink_synth,handoff check PASS (0 of 670 ports beyond tolerance),,,,,,,00f63fa

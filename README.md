@@ -31,8 +31,8 @@ The figures below come from these runs. Each has a record in `runs/`.
 - `own_checks_04`: `make own-checks` and `make equiv` on the same layouts
 - `elec_01`: `signoff run signoff/downlink_synth.toml --only electrical,slack`
   on the top of `00f63fa`
-- `handoff_01`, `rule_reports_01`: the hand-off views and the two rule
-  reports, on the layouts before the closure changes
+- `handoff_02`: `make handoff` and `make check-handoff` on the final
+  layouts (VIEWS PASS, 0 of 670 ports beyond tolerance at SS and FF)
 - `ci_02`: `.ci/run` on a fresh clone of `00f63fa`
 
 | Target | Limit | Measured | Run | State |
@@ -79,9 +79,9 @@ What is open:
 
 - The top's whole sign-off run on the layout of `00f63fa`, and with it the
   clean `make signoff` and the release runs (`signoff run --release` at
-  both levels). The hand-off views and the rule reports were last built on
-  the layouts before the closure changes (`handoff_01`, `rule_reports_01`)
-  and must be built again on the released layouts.
+  both levels). The hand-off folder (`handoff_02`) copies parasitics
+  extracted by a partial sign-off run and must be built again from the
+  top's whole run.
 - Mutants 15, 106 and 108 at the top and 6 and 103 in the partition
   survive the sign-off's mutation check. Four of them now fail an assertion
   of the testbench (`mutants_01`), but the sign-off bench cannot hold those
