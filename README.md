@@ -117,7 +117,11 @@ review or a failing test.
 `make final views LEVEL=beam_pair` builds the partition from its RTL to GDS
 and writes its views; `make final LEVEL=downlink_synth` then builds the top.
 `make signoff` rebuilds both levels and runs the sign-off command on each,
-then the project's own checks (`make own-checks`). `make bench` runs the
+then the project's own checks (`make own-checks`, which also writes the
+clock-tree layer and reserved-track reports to `build/reports/`). `make
+handoff` builds the hand-off folder `build/handoff/` from the final layouts
+and the sign-off runs' parasitics, and `make check-handoff` times its top
+views against the layout. `make bench` runs the
 testbench, `make equiv LEVEL=...` the equivalence proof, and
 `python3 -m pytest tests` the model tests. The tool behind each step is
 listed in Tools, section 2, in `tools/`. Each level's layout runs at a fixed thread
