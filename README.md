@@ -28,12 +28,19 @@ The figures below come from these runs. Each has a record in `runs/`.
 
 - `closing_01`: `make signoff` from a clean checkout of `f5f12c6` (both
   whole sign-off runs and `make own-checks`)
-- `own_checks_04`: `make own-checks` and `make equiv` on the same layouts
+- `own_checks_04`: `make own-checks` and `make equiv` on the layouts of
+  `18192e3`, byte for byte those of `closing_01`
+- `own_checks_05`: `make own-checks` and `make equiv` on the top of
+  `00f63fa` with the partition of `closing_01`
 - `elec_01`: `signoff run signoff/downlink_synth.toml --only electrical,slack`
   on the top of `00f63fa`
-- `handoff_02`: `make handoff` and `make check-handoff` on the final
-  layouts (VIEWS PASS, 0 of 670 ports beyond tolerance at SS and FF)
+- `handoff_02`: `make handoff` and `make check-handoff` on the layouts of
+  `own_checks_05` (VIEWS PASS, 0 of 670 ports beyond tolerance at SS and FF)
 - `ci_02`: `.ci/run` on a fresh clone of `00f63fa`
+
+The layout pictures are those of the `closing_01` layouts. The top of
+`00f63fa` keeps that placement and clock tree up to its routing stage, which
+adds the scan enable's repair and routes the top again.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -48,13 +55,13 @@ The figures below come from these runs. Each has a record in `runs/`.
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, electrical (scan-enable slew); fixed layout passes electrical alone | `closing_01`, `elec_01` | open |
 | Setup slack, every mode and corner | >= 0 | partition +21.5 ps, top +5.0 ps | `closing_01` | met |
 | Hold slack, every mode and corner | >= 0 | partition +7.8 ps, top +9.0 ps | `closing_01` | met |
-| Flat timing across the hierarchy | >= 0 | func SS +6.4 ps, FF hold +7.8 ps; shift met | `closing_01` | met |
+| Flat timing across the hierarchy | >= 0 | func SS +6.4 ps, FF hold +7.8 ps; shift met; +1.8 ps at SS on the top of `00f63fa` | `closing_01`, `own_checks_05` | met |
 | Placed top, func SS | >= 0 | met (was -187.7 ps) | `closure_01` | met |
 | Static IR drop | 1% partition, 2% top | 0.55% partition, 1.15% top | `closing_01` | met |
 | DRC, LVS | no marker | partition clean; top clean (360 of 1,800 windows) | `closing_01` | met |
 | Die area | 24,500 um2 partition, 176,000 um2 top | 24,420 um2, 175,356 um2 | `closing_01` | met |
 | Clock insertion, pin to any flop | at most 650 ps | 434.8 ps (SS) | `closing_01` | met |
-| Top clock to partition pins | at most 250 ps | 240.4 ps (SS, flat) | `closing_01` | met |
+| Top clock to partition pins | at most 250 ps | 240.4 ps (SS, flat); 228.8 ps on the top of `00f63fa` | `closing_01`, `own_checks_05` | met |
 | Partition clock tree | at most 350 ps | 194.7 ps (SS) | `closing_01` | met |
 | Clock trunk layers | M5/M6 partition, M6/M7 top | 0 shapes off the trunk layers at both levels | `closing_01` | met |
 | Reserved M7 tracks | no shape on one | 0 of 2,326 tracks | `closing_01` | met |
@@ -62,7 +69,7 @@ The figures below come from these runs. Each has a record in `runs/`.
 | SLVT share, all cells | at most 28% | 12.8% | `closing_01` | met |
 | Partition utilization | 63% | 61.4% | `closing_01` | met |
 | Scan shift through every chain | pattern out unchanged or inverted | 4 partition and 8 top chains, 86,217 flops | `closing_01` | met |
-| Equivalence, final netlist to RTL | proved | proved at both levels | `own_checks_04` | met |
+| Equivalence, final netlist to RTL | proved | proved at both levels | `own_checks_04`, `own_checks_05` | met |
 | CI | green, about 30 minutes | 22 passed, 0 failed, 22 minutes | `ci_02` | met |
 
 What is closed: the specification, the reference model, the RTL of both
