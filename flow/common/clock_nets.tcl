@@ -46,6 +46,17 @@ proc clock_trunk_nets {clock_port} {
   return $trunk
 }
 
+# The tree's own rule doubles the spacing. On trunk nets held to two layers
+# that left the router no track for a jog beside a busy track (a reserved M7
+# track or a supply stripe at the top, a tree buffer's M5 track in the
+# partition), and it stepped onto the layer below. The trunk nets therefore
+# route with the default rule at both levels.
+proc route_with_default_rule {nets} {
+  foreach net $nets {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # The tree builder would give the memories a tree of their own, whose
 # arrival bears no relation to the registers'. Their clock pins are therefore
 # taken off the clock before the tree is built, and each memory then gets a

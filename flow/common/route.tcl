@@ -21,12 +21,7 @@ apply_routing_layers
 set trunk [clock_trunk_nets $CLOCK_PIN]
 hold_net_layers [lmap net $trunk {$net getName}] [join $CLOCK_TRUNK_LAYERS -]
 
-# The tree's own rule doubles the spacing, and with it the router reached
-# the input of a tree buffer whose M5 track was taken from beside the cell,
-# on M4. The trunk nets therefore route with the default rule, as at the top.
-foreach net $trunk {
-  $net setNonDefaultRule NULL
-}
+route_with_default_rule $trunk
 puts "route: [llength $trunk] clock trunk nets on [join $CLOCK_TRUNK_LAYERS -]"
 
 # ---------------------------------------------------------------- global route

@@ -30,12 +30,7 @@ lappend trunk_nets [[[ord::get_db_block] findBTerm clk] getNet]
 set trunk_names [lsort -unique [lmap net $trunk_nets {$net getName}]]
 hold_net_layers $trunk_names [join $CLOCK_TRUNK_LAYERS -]
 
-# The tree's own rule doubles the spacing, which leaves no M7 track beside a
-# reserved track or a supply stripe for a jog, so the router stepped between
-# M6 tracks on M5. The trunk nets therefore route with the default rule.
-foreach net $trunk_nets {
-  $net setNonDefaultRule NULL
-}
+route_with_default_rule $trunk_nets
 puts "route: [llength $trunk_names] clock trunk nets on [join $CLOCK_TRUNK_LAYERS -]"
 
 # ---------------------------------------------------------------- global route

@@ -252,7 +252,9 @@ proc stitch_top_chains {count in_port out_port partition_pattern chain_table fir
   puts $table "chain\tposition\tinstance"
   puts $report [format "%-6s %8s %8s %8s  %s" chain length top partitions "partition chains"]
   # Every partition pin leaves the port nets first, since the RTL ties one
-  # port to the pins of three partitions.
+  # port to the pins of three partitions. The top's placement script takes
+  # them off before timing-driven placement already; this keeps the stitch
+  # correct for a caller that does not.
   foreach item $partitions {
     take_pin [dict get $item scan_in]
   }
