@@ -36,3 +36,20 @@ $(HANDOFF_WORK)/netlist/%.phys.v: $(FINISHED)/%/final.odb scripts/handoff/phys_n
 	$(HANDOFF_ENV) LEVEL=$* RESULTS=$(FINISHED)/$* OUT=$@ \
 	  laypnr -exit scripts/handoff/phys_netlist.tcl > $(@D)/$*.log 2>&1 \
 	  || { tail -20 $(@D)/$*.log; rm -f $@; exit 1; }
+
+# ---------------------------------------------------------------- partition views check
+# The partition's effective constraints and clock arrivals, one corner a
+# session on its sign-off parasitics, from which check-partition-views
+# writes the constraints that its flow views stand under.
+PARTITION_CHECK := $(HANDOFF_WORK)/partition_check
+
+$(PARTITION_CHECK)/session/beam_pair_%.lib: $(FINISHED)/beam_pair/final.odb \
+    $(FINISHED)/signoff/beam_pair/parasitics/%.spef constraints/beam_pair/func.sdc \
+    scripts/handoff/timing_view.tcl $(FLOW_SETUP) $(LAYOUT_HOOKS)
+	mkdir -p $(@D)
+	$(HANDOFF_ENV) LEVEL=beam_pair RESULTS=$(FINISHED)/beam_pair CORNER=$* OUT=$(@D) CLOCKS=clk SDC=constraints/beam_pair/func.sdc \
+	SPEF=$(FINISHED)/signoff/beam_pair/parasitics/$*.spef DRIVING_CELL=$(HANDOFF_DRIVING_CELL) \
+	  laypnr -exit scripts/handoff/timing_view.tcl > $(@D)/session_$*.log 2>&1 \
+	  || { tail -20 $(@D)/session_$*.log; rm -f $@; exit 1; }
+
+$(PARTITION_CHECK)/session/clock_%.tsv $(PARTITION_CHECK)/session/effective_%.sdc: $(PARTITION_CHECK)/session/beam_pair_%.lib ;
