@@ -364,6 +364,34 @@ check-handoff: $(HANDOFF)/MANIFEST.tsv
 	  --exclude "rst_n=reset bound without clock latency, not held by a view" \
 	  --exclude "presetn=reset bound without clock latency, not held by a view"
 
+# check-partition-views times the partition's views, as the flow wrote them
+# and the top reads them, in the same way against the partition's final
+# layout and sign-off parasitics, at the slow and fast corners.
+PARTITION_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=beam_pair RESULTS=$(FINISHED)/beam_pair CORNER=$$corner CLOCKS=clk \
+                   openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff/port_timing.tcl
+
+.PHONY: check-partition-views
+check-partition-views: $(foreach corner,SS FF,$(PARTITION_CHECK)/session/clock_$(corner).tsv \
+                         $(FINISHED)/signoff/beam_pair/parasitics/$(corner).spef $(FINISHED)/beam_pair/views/$(corner).lib)
+	@rm -rf $(PARTITION_CHECK)/compare
+	@mkdir -p $(PARTITION_CHECK)/compare
+	python3 scripts/handoff/wrapper.py $(FINISHED)/beam_pair/views/abstract.lef -o $(PARTITION_CHECK)/compare/wrapper.v
+	@for corner in SS FF; do \
+	  python3 scripts/handoff/boundary_sdc.py $(PARTITION_CHECK)/session/effective_$$corner.sdc \
+	    --clock-arrival $(PARTITION_CHECK)/session/clock_$$corner.tsv --corner $$corner \
+	    --driving-cell $(HANDOFF_DRIVING_CELL) -o $(PARTITION_CHECK)/compare/boundary_$$corner.sdc || exit 1; \
+	  SOURCE=block OUT=$(PARTITION_CHECK)/compare/block_$$corner.tsv SDC=constraints/beam_pair/func.sdc \
+	  SPEF=$(FINISHED)/signoff/beam_pair/parasitics/$$corner.spef \
+	    $(PARTITION_TIMING) > $(PARTITION_CHECK)/compare/block_$$corner.log 2>&1 || exit 1; \
+	  SOURCE=view OUT=$(PARTITION_CHECK)/compare/view_$$corner.tsv SDC=$(PARTITION_CHECK)/compare/boundary_$$corner.sdc \
+	  VIEW_LEF=$(FINISHED)/beam_pair/views/abstract.lef VIEW_LIB=$(FINISHED)/beam_pair/views/$$corner.lib \
+	  WRAPPER=$(PARTITION_CHECK)/compare/wrapper.v WRAPPER_TOP=beam_pair_wrapper \
+	    $(PARTITION_TIMING) > $(PARTITION_CHECK)/compare/view_$$corner.log 2>&1 || exit 1; \
+	done
+	python3 scripts/handoff/compare_views.py $(PARTITION_CHECK)/compare --corner SS --corner FF \
+	  --exclude "test_mode=held at 0 in the functional mode, no path in the block; the view gives 0 ps arrival, required time and slack"
+
 help: help-handoff
 help-handoff:
 	@echo "make handoff builds $(HANDOFF) from the final layouts; make check-handoff times its top views against the layout"
+	@echo "make check-partition-views times the partition's flow views against its layout"

@@ -10,6 +10,8 @@
 set ::clock_tree_built 1
 set source $::env(SOURCE)
 set out    $::env(OUT)
+# The level's clocks, clk and pclk at the top
+set clocks [expr {[info exists ::env(CLOCKS)] ? $::env(CLOCKS) : {clk pclk}}]
 
 source [file join [file dirname [info script]] ../../flow/common/setup.tcl]
 
@@ -99,7 +101,7 @@ report_clock_latency -include_internal_latency -digits 2 > [file rootname $out].
 if {$source eq "block"} {
   set handle [open [file rootname $out].clock w]
   puts $handle "clock\tregisters\tmean_early_ps\tmean_late_ps\tearliest_ps\tlatest_ps"
-  foreach clock {clk pclk} {
+  foreach clock $clocks {
     set early {}
     set late  {}
     foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {

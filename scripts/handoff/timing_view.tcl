@@ -12,6 +12,8 @@ source $::env(LAYOUT_HOOKS)
 
 set out  $::env(OUT)
 set spef $::env(SPEF)
+# The level's clocks, clk and pclk at the top
+set clocks [expr {[info exists ::env(CLOCKS)] ? $::env(CLOCKS) : {clk pclk}}]
 file mkdir $out
 
 # ---------------------------------------------------------------- design
@@ -79,7 +81,7 @@ proc register_arrivals {clock} {
 set handle [open $out/clock_$CORNER.tsv w]
 puts $handle "clock\tkind\tpin\tearly_ps\tlate_ps"
 set references {}
-foreach clock {clk pclk} {
+foreach clock $clocks {
   dict set references $clock [lindex [at_mean_arrival $clock] 3]
   lassign [register_arrivals $clock] count mean_early mean_late
   puts $handle [format "%s\tpin_mean\t%d\t%.2f\t%.2f" $clock $count $mean_early $mean_late]
@@ -89,7 +91,7 @@ lassign [split $::env(DRIVING_CELL) /] driving_cell driving_pin
 set_driving_cell -lib_cell $driving_cell -pin $driving_pin [all_inputs]
 read_spef $spef
 
-foreach clock {clk pclk} {
+foreach clock $clocks {
   set reference [dict get $references $clock]
   puts $handle [format "%s\treference\t%s\t%.2f\t%.2f" $clock [get_full_name $reference] \
     {*}[lrange [pin_arrival $reference] 0 1]]
