@@ -286,18 +286,20 @@ own-checks:
 # level, the partition first, and the project's own checks. The top is laid
 # out while the partition's sign-off runs, which leaves one whole sign-off at
 # a time. Each step runs whatever the one before it gave, and the target
-# fails if any of them did.
+# fails if any of them did. SIGNOFF_FLAGS=--release makes both runs the
+# release's.
 SIGNOFF_JOBS     ?= 8
 TOP_SIGNOFF_JOBS ?= 12
+SIGNOFF_FLAGS    ?=
 
 .PHONY: signoff
 signoff:
 	@mkdir -p $(BUILD)/logs; status=0; \
 	$(MAKE) --no-print-directory final views LEVEL=beam_pair || status=1; \
 	$(MAKE) --no-print-directory final LEVEL=downlink_synth > $(BUILD)/logs/signoff_top_layout.log 2>&1 & top=$$!; \
-	signoff run signoff/beam_pair.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/beam_pair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$top || { status=1; tail -20 $(BUILD)/logs/signoff_top_layout.log; }; \
-	signoff run signoff/downlink_synth.toml -j $(TOP_SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/downlink_synth.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
