@@ -23,7 +23,7 @@ downlink_synth,bench_busy_to_ns,8096
 downlink_synth,bench_dac_cycles_per_sample,4
 downlink_synth,bench_start_latency_cycles,75
 downlink_synth,bench_start_latency_spread_cycles,0
-downlink_synth,cell_area_um2,7380.08
+downlink_synth,cell_area_um2,7598.67
 downlink_synth,core_area_um2,171531
 downlink_synth,die_area_um2,175356
 downlink_synth,excepted_endpoints,1273
