@@ -47,3 +47,7 @@ elec_01,2026-12-26,downlink_synth,signoff PARTIAL (electrical and slack passed),
 own_checks_05,2026-12-26,both,own checks PASS,1.8,0.0,7.8,,,,00f63fa
 ci_02,2026-12-26,both,CI 22 passed 0 failed (1331 s),,,,,,,00f63fa
 handoff_02,2026-12-26,downlink_synth,handoff check PASS (0 of 670 ports beyond tolerance),,,,,,,00f63fa
+closing_02,2026-12-26,both,make signoff: partition PASS; top FAIL (record only: cell area 3.0 % over),3.2,0.0,9.0,0,0,7598.7,d0b92ea
+views_01,2026-12-26,beam_pair,partition views check FAIL (178 of 596 ports: every output's arrival),,,,,,,d0b92ea
+release_01,2026-12-26,both,make signoff --release: partition SIGNOFF PASS; top SIGNOFF PASS; own checks PASS,3.2,0.0,9.0,0,0,7598.7,1f36a51
+handoff_03,2026-12-26,both,handoff built; top views PASS (0 of 670); partition views FAIL (178 of 596),,,,,,,0dab429
