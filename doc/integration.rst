@@ -53,7 +53,9 @@ section 3 count from the mean clock arrival at the block's registers, so the
 chip should take that mean as the block's clock latency.
 
 The figures below are late arrivals on extracted wires, derates included,
-from the flat timing of both final layouts in run ``own_checks_05``.
+from the flat timing of both final layouts in run ``own_checks_05``. The
+release layouts (run ``release_01``) are the same, byte for byte, and its own
+checks gave the same first three columns at every corner.
 
 ======  ==============  ==============  =============  ==============  ==============
 Corner  ``clk`` pin to  Partition pin   ``clk`` pin    Mean of the     ``pclk`` pin
@@ -65,8 +67,8 @@ FF      170.7 ps        120.7 ps        291.4 ps       275.7 ps        48.8 to 5
 Limit   250 ps          350 ps          650 ps
 ======  ==============  ==============  =============  ==============  ==============
 
-The largest clock-pin slew at the typical corner is 44.0 ps against 60 ps
-(run ``dls_signoff_03``). The corners are those of the kit's libraries: SS at
+The largest clock-pin slew at the typical corner is 41.9 ps against 60 ps
+(run ``release_01``). The corners are those of the kit's libraries: SS at
 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C.
 
 ``pclk`` is asynchronous to ``clk``. Every crossing between the two passes a
@@ -141,8 +143,8 @@ M8     horizontal  1.6         5.4         one pair a pitch  inside the block, j
                                                              via arrays
 =====  ==========  ==========  ==========  ================  ======================================
 
-The block draws 1,004.0 mW in the sustained workload at the typical corner,
-979.8 mW of it in the six partitions (run ``closing_01``), which is
+The block draws 1,004.1 mW in the sustained workload at the typical corner,
+979.8 mW of it in the six partitions (run ``release_01``), which is
 1.43 A at 0.70 V.
 
 The static drop of the block is limited to 3 % of the supply on each rail,
@@ -154,8 +156,8 @@ nominal supply and runs at the typical corner. The results are listed below.
 ==================  ================  ================  ================  ===================
 Level               Limit             Drop VDD          Drop VSS          Run
 ==================  ================  ================  ================  ===================
-Top                 2 % (14.0 mV)     1.141 %, 7.99 mV  1.148 %, 8.04 mV  ``closing_01``
-Partition           1 % (7.0 mV)      0.511 %, 3.58 mV  0.550 %, 3.85 mV  ``closing_01``
+Top                 2 % (14.0 mV)     1.141 %, 7.99 mV  1.148 %, 8.04 mV  ``release_01``
+Partition           1 % (7.0 mV)      0.511 %, 3.58 mV  0.550 %, 3.85 mV  ``release_01``
 Both levels, sum    3 % (21.0 mV)     1.65 %, 11.6 mV   1.70 %, 11.9 mV
 Left to the chip                      1.35 %, 9.4 mV    1.30 %, 9.1 mV
 ==================  ================  ================  ================  ===================
@@ -221,7 +223,8 @@ as synchronous inputs.
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Each chain starts with a
 band of the spine's flops and passes three partition chains of 3,150 or 3,151
 flops, east to west (Floorplan and Power Plan, section 2.9). The chains of
-the final layout are listed below (run ``own_checks_05``). Every flop
+the final layout are listed below (runs ``own_checks_05`` and ``release_01``,
+on the same layouts). Every flop
 inverts, so the data shifted out is the data shifted in, inverted when the
 chain length is odd.
 
@@ -245,7 +248,7 @@ of chain 5 (positions 32 to 152), between two lock-up latches
 ``scan_lockup_pclk_in`` on ``clk`` ahead of it and ``scan_lockup_pclk_out``
 on ``pclk`` after it. Both ``pclk`` and ``clk`` must therefore pulse in every
 shift cycle, and both scan ports of chain 5 stay on ``clk``. The simulated
-shift of run ``own_checks_05`` passed 128 bits through every chain of both
+shift of run ``release_01`` passed 128 bits through every chain of both
 levels.
 
 9 Hand-off files
@@ -292,25 +295,29 @@ The items below were not checked, or rest on estimates.
 - The memories are black boxes in DRC and LVS, and their power is that of
   their Liberty views plus the specification's figure per macro.
 - Flat timing of both levels meets setup and hold in both modes at SS and
-  FF, by +1.8 ps at the slow corner (run ``own_checks_05``). It is the
+  FF, by +1.8 ps at the slow corner (run ``release_01``). It is the
   project's own check in the layout tool's timer, which adds a term for
   inputs that switch together on some adder carry arcs of the partitions
   that neither level's sign-off counts (run ``flat_02``).
-- The top's sign-off run on the released layout is still to be made. The
-  last whole run of the top (``closing_01``) failed on scan-enable slew,
-  which the layout of ``elec_01`` mends.
-- The partition's timing views are written by the layout tool's view writer,
-  whose clock-to-output arcs were found off by about half the launching
-  register's early-to-late clock spread in the top's views (run
-  ``handoff_01``). The top's views are corrected before release, the
-  partition's are not, and the top's sign-off times the partitions through
-  them. Flat timing, which reads both netlists, covers the same paths.
+- The partition's timing views (``lib/beam_pair_*.lib``) are delivered as
+  the layout tool's view writer wrote them, and fail the project's view
+  check (``make check-partition-views``, runs ``views_01`` and
+  ``handoff_03``): every partition output arrives up to 15.9 ps too early
+  for setup and 19.1 ps too late for hold at SS, and 8.5 ps and 10.4 ps at
+  FF, because the clock-to-output arcs carry the launching register's
+  midway clock latency. The top's released views are corrected for the same
+  fault; the partition's are not. The top's sign-off times the partitions
+  through them, so its slack on paths from a partition output is optimistic
+  by as much; flat timing, which reads both netlists, times those paths
+  through the partition's cells and passes. The chip needs only the top's
+  views; the partition's must not be used to time a partition on its own.
 - The block's constraints source the sign-off command's helper for the mean
   clock arrival. A chip flow without it reads the boundary constraints of
   ``sdc/`` instead, which give the same budgets as plain delays.
-- The hand-off folder was checked (``make check-handoff``) on the final
-  layouts with parasitics from a partial sign-off run (run ``handoff_02``),
-  since the top's whole run on them is still to be made.
+- The hand-off folder was built and its top views checked (``make
+  check-handoff``) on the release layouts and the parasitics of the release
+  sign-off runs (run ``handoff_03``): VIEWS PASS, 0 of 670 ports beyond
+  tolerance at SS and FF. TT and the shift mode were not compared.
 - The reserved-track report checks that no block shape overlaps a reserved
   track. The spacing of a chip wire on that track to block metal on the
   neighbouring tracks rests on the M7 track pitch and was not checked with a
