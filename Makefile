@@ -341,8 +341,19 @@ HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(addprefix $(FINISHED)/$(level)/fin
                     $(FINISHED)/beam_pair/views/$(corner).lib) \
                   $(FINISHED)/beam_pair/views/abstract.lef
 HANDOFF_CHECK  := $(HANDOFF_WORK)/check
-HANDOFF_TIMING  = PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=downlink_synth RESULTS=$(FINISHED)/downlink_synth CORNER=$$corner \
-                  openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff/port_timing.tcl
+
+# One corner ($$corner) of a view check: the level's final layout with its
+# own constraints and sign-off parasitics, then its LEF and Liberty in the
+# one-instance wrapper FOLDER/wrapper.v under the view's port constraints.
+# $(call time_views,LEVEL,CLOCKS,FOLDER,VIEW_SDC,VIEW_LEF,VIEW_LIB)
+view_timing = PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) RESULTS=$(FINISHED)/$(1) CORNER=$$corner CLOCKS="$(2)" \
+              openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff/port_timing.tcl
+time_views = SOURCE=block OUT=$(3)/block_$$corner.tsv SDC=constraints/$(1)/func.sdc \
+             SPEF=$(FINISHED)/signoff/$(1)/parasitics/$$corner.spef \
+               $(call view_timing,$(1),$(2)) > $(3)/block_$$corner.log 2>&1 || exit 1; \
+             SOURCE=view OUT=$(3)/view_$$corner.tsv SDC=$(4) VIEW_LEF=$(5) VIEW_LIB=$(6) \
+             WRAPPER=$(3)/wrapper.v WRAPPER_TOP=$(1)_wrapper \
+               $(call view_timing,$(1),$(2)) > $(3)/view_$$corner.log 2>&1 || exit 1;
 
 .PHONY: handoff check-handoff help-handoff
 handoff: $(HANDOFF_INPUTS)
@@ -354,13 +365,8 @@ check-handoff: $(HANDOFF)/MANIFEST.tsv
 	@mkdir -p $(HANDOFF_CHECK)
 	python3 scripts/handoff/wrapper.py $(HANDOFF)/lef/downlink_synth.lef -o $(HANDOFF_CHECK)/wrapper.v
 	@for corner in SS FF; do \
-	  SOURCE=block OUT=$(HANDOFF_CHECK)/block_$$corner.tsv SDC=constraints/downlink_synth/func.sdc \
-	  SPEF=$(FINISHED)/signoff/downlink_synth/parasitics/$$corner.spef \
-	    $(HANDOFF_TIMING) > $(HANDOFF_CHECK)/block_$$corner.log 2>&1 || exit 1; \
-	  SOURCE=view OUT=$(HANDOFF_CHECK)/view_$$corner.tsv SDC=$(HANDOFF)/sdc/downlink_synth_boundary_$$corner.sdc \
-	  VIEW_LEF=$(HANDOFF)/lef/downlink_synth.lef VIEW_LIB=$(HANDOFF)/lib/downlink_synth_$$corner.lib \
-	  WRAPPER=$(HANDOFF_CHECK)/wrapper.v WRAPPER_TOP=downlink_synth_wrapper \
-	    $(HANDOFF_TIMING) > $(HANDOFF_CHECK)/view_$$corner.log 2>&1 || exit 1; \
+	  $(call time_views,downlink_synth,clk pclk,$(HANDOFF_CHECK),$(HANDOFF)/sdc/downlink_synth_boundary_$$corner.sdc,$\
+	    $(HANDOFF)/lef/downlink_synth.lef,$(HANDOFF)/lib/downlink_synth_$$corner.lib) \
 	done
 	python3 scripts/handoff/compare_views.py $(HANDOFF_CHECK) --corner SS --corner FF --port-tolerance "apb_*=25" \
 	  --exclude "rst_n=reset bound without clock latency, not held by a view" \
@@ -369,9 +375,6 @@ check-handoff: $(HANDOFF)/MANIFEST.tsv
 # check-partition-views times the partition's views, as the flow wrote them
 # and the top reads them, in the same way against the partition's final
 # layout and sign-off parasitics, at the slow and fast corners.
-PARTITION_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=beam_pair RESULTS=$(FINISHED)/beam_pair CORNER=$$corner CLOCKS=clk \
-                   openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff/port_timing.tcl
-
 .PHONY: check-partition-views
 check-partition-views: $(foreach corner,SS FF,$(PARTITION_CHECK)/session/clock_$(corner).tsv \
                          $(FINISHED)/signoff/beam_pair/parasitics/$(corner).spef $(FINISHED)/beam_pair/views/$(corner).lib)
@@ -382,13 +385,8 @@ check-partition-views: $(foreach corner,SS FF,$(PARTITION_CHECK)/session/clock_$
 	  python3 scripts/handoff/boundary_sdc.py $(PARTITION_CHECK)/session/effective_$$corner.sdc \
 	    --clock-arrival $(PARTITION_CHECK)/session/clock_$$corner.tsv --corner $$corner \
 	    --driving-cell $(HANDOFF_DRIVING_CELL) -o $(PARTITION_CHECK)/compare/boundary_$$corner.sdc || exit 1; \
-	  SOURCE=block OUT=$(PARTITION_CHECK)/compare/block_$$corner.tsv SDC=constraints/beam_pair/func.sdc \
-	  SPEF=$(FINISHED)/signoff/beam_pair/parasitics/$$corner.spef \
-	    $(PARTITION_TIMING) > $(PARTITION_CHECK)/compare/block_$$corner.log 2>&1 || exit 1; \
-	  SOURCE=view OUT=$(PARTITION_CHECK)/compare/view_$$corner.tsv SDC=$(PARTITION_CHECK)/compare/boundary_$$corner.sdc \
-	  VIEW_LEF=$(FINISHED)/beam_pair/views/abstract.lef VIEW_LIB=$(FINISHED)/beam_pair/views/$$corner.lib \
-	  WRAPPER=$(PARTITION_CHECK)/compare/wrapper.v WRAPPER_TOP=beam_pair_wrapper \
-	    $(PARTITION_TIMING) > $(PARTITION_CHECK)/compare/view_$$corner.log 2>&1 || exit 1; \
+	  $(call time_views,beam_pair,clk,$(PARTITION_CHECK)/compare,$(PARTITION_CHECK)/compare/boundary_$$corner.sdc,$\
+	    $(FINISHED)/beam_pair/views/abstract.lef,$(FINISHED)/beam_pair/views/$$corner.lib) \
 	done
 	python3 scripts/handoff/compare_views.py $(PARTITION_CHECK)/compare --corner SS --corner FF \
 	  --exclude "test_mode=held at 0 in the functional mode, no path in the block; the view gives 0 ps arrival, required time and slack"
