@@ -17,16 +17,21 @@ FINISHED        := $(abspath $(BUILD))
 HANDOFF_ENV      = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(HANDOFF_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 # ---------------------------------------------------------------- timing views
-# One session a corner, on the parasitics of the top's sign-off run.
+# A level's timing view, effective constraints and clock arrivals, one
+# session a corner ($*) on the parasitics of its sign-off run, logged to LOG.
+# $(call view_session,LEVEL,LOG)
+view_session = $(HANDOFF_ENV) LEVEL=$(1) RESULTS=$(FINISHED)/$(1) CORNER=$* OUT=$(@D) \
+	SDC=constraints/$(1)/func.sdc SPEF=$(FINISHED)/signoff/$(1)/parasitics/$*.spef \
+	DRIVING_CELL=$(HANDOFF_DRIVING_CELL) \
+	  laypnr -exit scripts/handoff/timing_view.tcl > $(@D)/$(2) 2>&1 \
+	  || { tail -20 $(@D)/$(2); rm -f $@; exit 1; }
+
+# The top's, for the hand-off.
 $(HANDOFF_WORK)/views/downlink_synth_%.lib: $(FINISHED)/downlink_synth/final.odb \
     $(FINISHED)/signoff/downlink_synth/parasitics/%.spef $(FINISHED)/beam_pair/views/%.lib \
     constraints/downlink_synth/func.sdc scripts/handoff/timing_view.tcl $(FLOW_SETUP) $(LAYOUT_HOOKS)
 	mkdir -p $(@D)
-	$(HANDOFF_ENV) LEVEL=downlink_synth RESULTS=$(FINISHED)/downlink_synth CORNER=$* OUT=$(@D) \
-	SDC=constraints/downlink_synth/func.sdc SPEF=$(FINISHED)/signoff/downlink_synth/parasitics/$*.spef \
-	DRIVING_CELL=$(HANDOFF_DRIVING_CELL) \
-	  laypnr -exit scripts/handoff/timing_view.tcl > $(@D)/view_$*.log 2>&1 \
-	  || { tail -20 $(@D)/view_$*.log; rm -f $@; exit 1; }
+	$(call view_session,downlink_synth,view_$*.log)
 
 $(HANDOFF_WORK)/views/clock_%.tsv $(HANDOFF_WORK)/views/effective_%.sdc $(HANDOFF_WORK)/views/launch_%.tsv: $(HANDOFF_WORK)/views/downlink_synth_%.lib ;
 
@@ -47,9 +52,6 @@ $(PARTITION_CHECK)/session/beam_pair_%.lib: $(FINISHED)/beam_pair/final.odb \
     $(FINISHED)/signoff/beam_pair/parasitics/%.spef constraints/beam_pair/func.sdc \
     scripts/handoff/timing_view.tcl $(FLOW_SETUP) $(LAYOUT_HOOKS)
 	mkdir -p $(@D)
-	$(HANDOFF_ENV) LEVEL=beam_pair RESULTS=$(FINISHED)/beam_pair CORNER=$* OUT=$(@D) CLOCKS=clk SDC=constraints/beam_pair/func.sdc \
-	SPEF=$(FINISHED)/signoff/beam_pair/parasitics/$*.spef DRIVING_CELL=$(HANDOFF_DRIVING_CELL) \
-	  laypnr -exit scripts/handoff/timing_view.tcl > $(@D)/session_$*.log 2>&1 \
-	  || { tail -20 $(@D)/session_$*.log; rm -f $@; exit 1; }
+	CLOCKS=clk $(call view_session,beam_pair,session_$*.log)
 
 $(PARTITION_CHECK)/session/clock_%.tsv $(PARTITION_CHECK)/session/effective_%.sdc: $(PARTITION_CHECK)/session/beam_pair_%.lib ;
