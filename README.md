@@ -66,9 +66,14 @@ The figures below come from these runs, each with a record in `runs/`:
   layouts; the partition passed, the top failed only the record check on
   its cell area, which `1f36a51` renews
 - `handoff_03`: `make handoff`, `make check-handoff` and `make
-  check-partition-views` on the `release_01` layouts and parasitics
-- `views_01`: the first run of `make check-partition-views`, on the same
-  partition layout, with the cause of its miss
+  check-partition-views` at `0dab429` on the `release_01` layouts and
+  parasitics
+- `views_01`: the first run of `make check-partition-views`, at `255f0a7`
+  on the same partition layout, with the cause of its miss
+- `closure_01`: the placed top's timing, at `18192e3`, whose placement the
+  release layout keeps
+- `mutants_01`: the testbench checkers for the surviving mutants, at
+  `0e262d3`
 - `ci_03`: `.ci/run` on a fresh clone of `0dab429`, with an empty `HOME`
 
 The layout pictures in `doc/images/` are those that `make final` wrote
