@@ -76,8 +76,10 @@ The figures below come from these runs, each with a record in `runs/`:
   `0e262d3`
 - `ci_03`: `.ci/run` on a fresh clone of `0dab429`, with an empty `HOME`
 
-The layout pictures in `doc/images/` are those that `make final` wrote
-(`flow/common/picture.tcl`) for the `release_01` layouts.
+The pictures in `doc/images/` are of the `release_01` layouts, drawn by
+`flow/common/picture.tcl`: `*_final.png` as `make final` wrote them, and
+`*_place.png` (the placement density) as `make picture` wrote them at 480
+pixels wide.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
