@@ -52,3 +52,4 @@ views_01,2026-12-26,beam_pair,partition views check FAIL (178 of 596 ports: ever
 release_01,2026-12-26,both,make signoff --release: partition SIGNOFF PASS; top SIGNOFF PASS; own checks PASS,3.2,0.0,9.0,0,0,7598.7,1f36a51
 handoff_03,2026-12-26,both,handoff built; top views PASS (0 of 670); partition views FAIL (178 of 596),,,,,,,0dab429
 ci_03,2026-12-26,both,CI 22 passed 0 failed (1386 s),,,,,,,0dab429
+ci_04,2026-12-26,both,CI 22 passed 0 failed (1466 s),,,,,,,26836a1

@@ -74,7 +74,8 @@ The figures below come from these runs, each with a record in `runs/`:
   release layout keeps
 - `mutants_01`: the testbench checkers for the surviving mutants, at
   `0e262d3`
-- `ci_03`: `.ci/run` on a fresh clone of `0dab429`, with an empty `HOME`
+- `ci_04`: `.ci/run` on a fresh clone of `26836a1`, with an empty `HOME`
+  (`ci_03` passed the same way on `0dab429`)
 
 The pictures in `doc/images/` are of the `release_01` layouts, drawn by
 `flow/common/picture.tcl`: `*_final.png` as `make final` wrote them, and
@@ -111,7 +112,7 @@ pixels wide.
 | Equivalence, final netlist to RTL | proved | proved at both levels | `release_01` | met |
 | Top views against the layout | every port within 5 ps (APB 25 ps) | VIEWS PASS, 0 of 670 ports beyond tolerance at SS and FF | `handoff_03` | met |
 | Partition views against the layout | every port within 5 ps | VIEWS FAIL, 178 of 596: every output, by up to 19.1 ps at SS | `handoff_03` | missed, listed |
-| CI | green, about 30 minutes | 22 passed, 0 failed, 23 minutes | `ci_03` | met |
+| CI | green, about 30 minutes | 22 passed, 0 failed, 24 minutes | `ci_04` | met |
 
 What is closed: the specification, the reference model, the RTL of both
 levels at full size with `LANES = 4` (768 streams, 90 SRAM macros), the
