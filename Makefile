@@ -54,7 +54,7 @@ FLOW_SETUP     := flow/common/setup.tcl flow/common/rules.tcl
 FLOW_FLOORPLAN  = $(FLOW_SETUP) $(addprefix flow/common/,floorplan.tcl floorplan_helpers.tcl scan.tcl) \
                   $(addprefix flow/$(1)/,config.tcl floorplan.tcl pins.tcl pdn.tcl)
 FLOW_PLACE      = $(FLOW_SETUP) flow/common/place.tcl flow/$(1)/config.tcl
-FLOW_VIEWS      = $(FLOW_SETUP) flow/common/views.tcl flow/$(1)/config.tcl
+FLOW_VIEWS      = $(FLOW_SETUP) flow/common/views.tcl flow/common/launch_table.tcl flow/$(1)/config.tcl
 FLOW_LEVEL      = flow/$(1)/config.tcl flow/$(1)/finish.tcl $(LAYOUT_HOOKS)
 FLOW_CTS        = $(FLOW_SETUP) $(addprefix flow/common/,cts.tcl scenes.tcl scan_chains.tcl clock_nets.tcl) \
                   $(call FLOW_LEVEL,$(1))
@@ -102,11 +102,32 @@ $(BUILD)/%/route.sha: $(BUILD)/%/cts.odb FORCE
 $(BUILD)/%/final.sha: $(BUILD)/%/route.odb FORCE
 	$(call stamp,$@,$< $(call SDC_MODES,$*) $(call FLOW_FINAL,$*))
 
+# ---------------------------------------------------------------- view correction
+# The timing-model writer gives each clock-to-output arc the launching
+# register's midway clock latency, so the writer's views (views/raw) show
+# the outputs early for setup and late for hold by half that register's
+# clock spread. This stage puts the late latency into the setup arcs and the
+# early latency into the hold arcs, corner by corner, and leaves the clock
+# tree paths, to which the top's clock tree is balanced, as written. The
+# corrected views are those that the top's synthesis, layout and sign-off
+# read, and the hand-off delivers.
+VIEW_CORNERS := SS TT FF
+
+$(BUILD)/%/views/SS.lib: $(BUILD)/%/views/abstract.lef flow/common/correct_view.py
+	for corner in $(VIEW_CORNERS); do \
+	  python3 flow/common/correct_view.py $(@D)/raw/$$corner.lib --launch $(@D)/raw/launch_$$corner.tsv \
+	    -o $(@D)/$$corner.lib || exit 1; \
+	done > $(@D)/correct.log
+
+$(BUILD)/%/views/TT.lib $(BUILD)/%/views/FF.lib: $(BUILD)/%/views/SS.lib ;
+
 # The top reads the partition's views from synthesis on. make uses a pattern
 # rule only once in a chain, so the views are built by a make of their own.
 ifneq ($(LEVEL),beam_pair)
 $(BUILD)/beam_pair/views/abstract.lef: FORCE
 	$(MAKE) views LEVEL=beam_pair
+
+$(foreach corner,$(VIEW_CORNERS),$(BUILD)/beam_pair/views/$(corner).lib): $(BUILD)/beam_pair/views/abstract.lef ;
 endif
 
 include $(wildcard tools/*.mk)
@@ -115,7 +136,7 @@ include $(wildcard tools/*.mk)
 synth:     $(BUILD)/synth/$(LEVEL)/netlist.v
 floorplan: $(BUILD)/$(LEVEL)/floorplan.odb
 place:     $(BUILD)/$(LEVEL)/place.odb $(BUILD)/$(LEVEL)/place.png
-views:     $(BUILD)/$(LEVEL)/views/abstract.lef
+views:     $(BUILD)/$(LEVEL)/views/abstract.lef $(BUILD)/$(LEVEL)/views/SS.lib
 picture:   $(BUILD)/$(LEVEL)/place.png
 cts:       $(BUILD)/$(LEVEL)/cts.odb
 route:     $(BUILD)/$(LEVEL)/route.odb
@@ -163,7 +184,7 @@ FLOW_TOP_ROUTE = $(FLOW_SETUP) $(addprefix flow/common/,scenes.tcl clock_nets.tc
                  $(addprefix flow/downlink_synth/,config.tcl finish.tcl route.tcl) \
                  $(LAYOUT_HOOKS) $(TOP_LAYOUT_HOOKS)
 
-$(BUILD)/beam_pair/views/FF.lib $(TOP_CHAINS): $(BUILD)/beam_pair/views/abstract.lef ;
+$(TOP_CHAINS): $(BUILD)/beam_pair/views/abstract.lef ;
 
 $(BUILD)/downlink_synth/place.sha: $(BUILD)/downlink_synth/floorplan.odb $(downlink_synth_LIBS) $(TOP_CHAINS) FORCE
 	$(call stamp,$@,$< $(call SDC_FUNC,downlink_synth) $(downlink_synth_LIBS) $(TOP_CHAINS) $(FLOW_TOP_PLACE))
@@ -283,7 +304,9 @@ own-checks:
 
 # ---------------------------------------------------------------- sign-off
 # Every level from its sources to GDS, then the sign-off command on each
-# level, the partition first, and the project's own checks. The top is laid
+# level, the partition first, and the project's own checks, the partition
+# views check among them, so that no run signs the top off on partition
+# views that disagree with the partition's layout. The top is laid
 # out while the partition's sign-off runs, which leaves one whole sign-off at
 # a time. Each step runs whatever the one before it gave, and the target
 # fails if any of them did. SIGNOFF_FLAGS=--release makes both runs the
@@ -301,6 +324,7 @@ signoff:
 	wait $$top || { status=1; tail -20 $(BUILD)/logs/signoff_top_layout.log; }; \
 	signoff run signoff/downlink_synth.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory check-partition-views || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- rule reports
@@ -372,26 +396,51 @@ check-handoff: $(HANDOFF)/MANIFEST.tsv
 	  --exclude "rst_n=reset bound without clock latency, not held by a view" \
 	  --exclude "presetn=reset bound without clock latency, not held by a view"
 
-# check-partition-views times the partition's views, as the flow wrote them
-# and the top reads them, in the same way against the partition's final
-# layout and sign-off parasitics, at the slow and fast corners.
+# check-partition-views times the partition's views, as the flow's view
+# correction stage wrote them and the top reads them, in the same way
+# against the partition's final layout and sign-off parasitics, at the
+# slow, typical and fast corners.
+PARTITION_VIEW_CORNERS := SS TT FF
+
 .PHONY: check-partition-views
-check-partition-views: $(foreach corner,SS FF,$(PARTITION_CHECK)/session/clock_$(corner).tsv \
+check-partition-views: $(foreach corner,$(PARTITION_VIEW_CORNERS),$(PARTITION_CHECK)/session/clock_$(corner).tsv \
                          $(FINISHED)/signoff/beam_pair/parasitics/$(corner).spef $(FINISHED)/beam_pair/views/$(corner).lib)
 	@rm -rf $(PARTITION_CHECK)/compare
 	@mkdir -p $(PARTITION_CHECK)/compare
 	python3 scripts/handoff/wrapper.py $(FINISHED)/beam_pair/views/abstract.lef -o $(PARTITION_CHECK)/compare/wrapper.v
-	@for corner in SS FF; do \
+	@for corner in $(PARTITION_VIEW_CORNERS); do \
 	  python3 scripts/handoff/boundary_sdc.py $(PARTITION_CHECK)/session/effective_$$corner.sdc \
 	    --clock-arrival $(PARTITION_CHECK)/session/clock_$$corner.tsv --corner $$corner \
 	    --driving-cell $(HANDOFF_DRIVING_CELL) -o $(PARTITION_CHECK)/compare/boundary_$$corner.sdc || exit 1; \
 	  $(call time_views,beam_pair,clk,$(PARTITION_CHECK)/compare,$(PARTITION_CHECK)/compare/boundary_$$corner.sdc,$\
 	    $(FINISHED)/beam_pair/views/abstract.lef,$(FINISHED)/beam_pair/views/$$corner.lib) \
 	done
-	python3 scripts/handoff/compare_views.py $(PARTITION_CHECK)/compare --corner SS --corner FF \
+	python3 scripts/handoff/compare_views.py $(PARTITION_CHECK)/compare $(addprefix --corner ,$(PARTITION_VIEW_CORNERS)) \
 	  --exclude "test_mode=held at 0 in the functional mode, no path in the block; the view gives 0 ps arrival, required time and slack"
+
+# check-boundary-paths sets the top's slack, timed through the partition
+# views as its sign-off times them, beside flat timing's on the 20 worst
+# paths from partition outputs to top registers and from top registers to
+# partition inputs, setup at SS and hold at FF, on the sign-off netlists and
+# parasitics of both levels. BOUNDARY_VIEWS names other views, such as the
+# writer's uncorrected ones in views/raw, which the check must fail on.
+BOUNDARY       := $(CHECKS)/boundary
+BOUNDARY_VIEWS ?= $(FINISHED)/beam_pair/views
+BOUNDARY_RUNS  := SS_max FF_min
+
+.PHONY: check-boundary-paths
+check-boundary-paths:
+	@rm -rf $(BOUNDARY)
+	@mkdir -p $(BOUNDARY)
+	@for run in $(BOUNDARY_RUNS); do \
+	  $(call boundary_session,view); \
+	  $(call boundary_session,flat); \
+	done
+	python3 scripts/compare_boundary_paths.py $(BOUNDARY) $(addprefix --run ,$(BOUNDARY_RUNS)) \
+	  --tolerance 5 --count 20 --table $(BOUNDARY)/table.txt
 
 help: help-handoff
 help-handoff:
 	@echo "make handoff builds $(HANDOFF) from the final layouts; make check-handoff times its top views against the layout"
 	@echo "make check-partition-views times the partition's flow views against its layout"
+	@echo "make check-boundary-paths sets the top's view slack beside flat slack across the partition pins"

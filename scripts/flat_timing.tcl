@@ -7,23 +7,11 @@ set corner    $::env(CORNER)
 set mode      $::env(MODE)
 set top       $::env(TOP)
 set out       $::env(OUT)
-set lib_dir   $platform/lib/NLDM
 file mkdir $out
 
 # ---------------------------------------------------------------- libraries
-# The releases are those that the layout flow reads.
-set releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-foreach vt {LVT RVT SLVT} {
-  foreach {family release} $releases {
-    foreach lib [glob $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_${release}.lib*] {
-      read_liberty $lib
-    }
-  }
-}
-set memories {fakeregfile_32x46 fakeram_256x128 fakeram_256x64}
-foreach memory $memories {
-  read_liberty $lib_dir/$memory.lib
-}
+source [file join [file dirname [info script]] timing_libraries.tcl]
+read_timing_libraries $platform $corner
 
 # ---------------------------------------------------------------- netlists
 # The block's netlist goes first, so that its module stands in for the
@@ -41,12 +29,7 @@ if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
 }
 
-# The top's constraints see the memories only inside the partitions, so the
-# 10 % derate of their typical-only views is applied here, as the partition
-# applies it.
-set memory_cells [get_lib_cells [lmap memory $memories {string cat */ $memory}]]
-set_timing_derate -early 0.90 -cell_delay $memory_cells
-set_timing_derate -late  1.10 -cell_delay $memory_cells
+derate_memories
 
 # ---------------------------------------------------------------- parasitics
 if {[info exists ::env(TOP_SPEF)]} {

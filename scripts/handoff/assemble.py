@@ -112,7 +112,7 @@ def main():
     # Top timing views
     for corner in CORNERS:
         name = f"lib/{TOP}_{corner}.lib"
-        run(HERE / "correct_view.py", work / "views" / f"{TOP}_{corner}.lib",
+        run(HERE.parent.parent / "flow" / "common" / "correct_view.py", work / "views" / f"{TOP}_{corner}.lib",
             "--launch", work / "views" / f"launch_{corner}.tsv",
             "--block", f"{PARTITION}={build / PARTITION / 'views' / f'{corner}.lib'}",
             "--clock-arrival", work / "views" / f"clock_{corner}.tsv", "-o", out / name)

@@ -32,30 +32,10 @@ write_timing_model -library_name ${DESIGN}_$CORNER $out/${DESIGN}_$CORNER.lib
 write_sdc $out/effective_$CORNER.sdc
 
 # ---------------------------------------------------------------- output launch
-# The view's clock-to-output arcs carry the midway clock latency of the
-# launching register, not its late and early latency, and the same holds
-# for the clock tree inside a partition. The start of each output's worst
-# path, with the clock latencies and slew of its register or partition,
-# lets the hand-off correct them.
-set handle [open $out/launch_$CORNER.tsv w]
-puts $handle "port\tside\tstart\tregister\tmaster\tearly_ps\tlate_ps\tslew_ps"
-foreach port [get_ports * -filter "direction == output"] {
-  foreach side {max min} {
-    foreach end [find_timing_paths -to $port -path_delay $side] {
-      set start [get_property $end startpoint]
-      set instance [file dirname [get_full_name $start]]
-      set register [lindex [get_pins -quiet [list $instance/CLK $instance/clk]] 0]
-      if {$register eq ""} {
-        error "no clock pin on $instance for [get_full_name $port]"
-      }
-      set register [get_full_name $register]
-      puts $handle [format "%s\t%s\t%s\t%s\t%s\t%.2f\t%.2f\t%.2f" [get_full_name $port] $side \
-        [get_full_name $start] $register \
-        [get_property [get_cells $instance] ref_name] {*}[pin_arrival [get_pins $register]]]
-    }
-  }
-}
-close $handle
+# The launching register of each output, with which the hand-off corrects
+# the view's clock-to-output arcs (flow/common/launch_table.tcl).
+source [file join [file dirname [info script]] ../../flow/common/launch_table.tcl]
+write_launch_table $out/launch_$CORNER.tsv
 
 # ---------------------------------------------------------------- clock arrival
 # Early and late arrival of a rising edge at the level's own registers, the

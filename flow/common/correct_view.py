@@ -14,9 +14,15 @@ sdf_cond, as the writer marks them). For a path from a partition's output
 the writer also takes the partition's early arc into the late arc and its
 late arc into the early one, so the spread of those two arcs joins.
 
-The clock tree paths of each clock pin are moved so that at zero slew they
-give the mean early and late arrival at the level's own registers, which
-the port budgets count from. Transitions and checks stay as written.
+With --clock-arrival, the clock tree paths of each clock pin are moved so
+that at zero slew they give the mean early and late arrival at the level's
+own registers, which the port budgets count from (the top's hand-off
+views). Without it they stay as written (the partition's views, whose clock
+tree paths the top's clock tree is balanced to). Transitions and checks
+stay as written.
+
+The layout flow's view correction stage runs this on the partition's views,
+and the hand-off on the top's.
 """
 
 import argparse
@@ -112,7 +118,8 @@ def main():
     parser.add_argument("--launch", required=True, help="launch_CORNER.tsv of the view session")
     parser.add_argument("--block", action="append", default=[], metavar="MASTER=LIB",
                         help="timing view of a hardened block of the same corner")
-    parser.add_argument("--clock-arrival", required=True, help="clock_CORNER.tsv of the view session")
+    parser.add_argument("--clock-arrival", help="clock_CORNER.tsv of the view session; "
+                        "without it the clock tree paths stay as written")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -122,7 +129,7 @@ def main():
         blocks[master] = output_spreads(path)
     launch = read_launch(args.launch, blocks)
     text = open(args.liberty).read()
-    trees = tree_shifts(text, read_pin_means(args.clock_arrival))
+    trees = tree_shifts(text, read_pin_means(args.clock_arrival)) if args.clock_arrival else {}
     out, pin, group, shift, corrected = [], None, None, None, set()
     in_values = False
     for line in text.splitlines():
@@ -161,7 +168,8 @@ def main():
     missing = sorted((set(launch) | set(trees)) - corrected)
     if missing:
         sys.exit(f"no clock-to-output arc for {len(missing)} launch entries, first {missing[0]}")
-    out.insert(1, "/* Clock-to-output arcs and clock tree paths corrected by scripts/handoff/correct_view.py. */")
+    what = "Clock-to-output arcs and clock tree paths" if trees else "Clock-to-output arcs"
+    out.insert(1, f"/* Generated: {what} corrected by flow/common/correct_view.py. */")
     with open(args.output, "w") as handle:
         handle.write("\n".join(out) + "\n")
     print(f"{args.output}: {len(corrected) - len(trees)} clock-to-output arc groups and "
