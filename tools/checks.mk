@@ -30,3 +30,20 @@ $(BUILD)/checks/flat/%.slack: $$(FLAT_INPUTS) scripts/flat_timing.tcl
 	BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) BLOCK_SPEF=$(FLAT_BLOCK_SPEF) BLOCK_INSTANCES="$(PARTITIONS)" \
 	  laypnr -exit scripts/flat_timing.tcl > $(@D)/$*.log 2>&1 \
 	  || { tail -20 $(@D)/$*.log; rm -f $@; exit 1; }
+
+# ---------------------------------------------------------------- boundary paths
+# One session of scripts/boundary_paths.tcl for run $$run (CORNER_SIDE) of
+# the top's functional mode, on the sign-off netlists and parasitics of both
+# levels; MODEL view times the top through the partition views in
+# BOUNDARY_VIEWS, MODEL flat through the partition's netlist.
+# $(call boundary_session,MODEL)
+boundary_session = corner=$${run%_*}; side=$${run\#*_}; \
+	PLATFORM_DIR=$(PLATFORM_DIR) MODEL=$(1) CORNER=$$corner SIDE=$$side THREADS=$(THREADS) \
+	OUT=$(BOUNDARY)/$(1)_$$run.tsv PATHS=$(BOUNDARY)/view_$$run.tsv VIEW_LIB=$(BOUNDARY_VIEWS)/$$corner.lib \
+	TOP_NETLIST=$(FINISHED)/signoff/downlink_synth/layout/final.v \
+	TOP_SPEF=$(FINISHED)/signoff/downlink_synth/parasitics/$$corner.spef \
+	BLOCK_NETLIST=$(FINISHED)/signoff/beam_pair/layout/final.v \
+	BLOCK_SPEF=$(FINISHED)/signoff/beam_pair/parasitics/$$corner.spef \
+	BLOCK_INSTANCES="$(PARTITIONS)" SDC=constraints/downlink_synth/func.sdc \
+	  laypnr -exit scripts/boundary_paths.tcl > $(BOUNDARY)/$(1)_$$run.log 2>&1 \
+	  || { tail -20 $(BOUNDARY)/$(1)_$$run.log; exit 1; }

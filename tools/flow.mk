@@ -60,7 +60,9 @@ $(BUILD)/%/clock/SS.tsv: $(BUILD)/%/final.odb flow/common/clock_report.tcl $(LAY
 $(BUILD)/%/clock/TT.tsv $(BUILD)/%/clock/FF.tsv: $(BUILD)/%/clock/SS.tsv ;
 
 # One session a corner: with several corners loaded, every view would take
-# the slow corner's clock-to-output.
+# the slow corner's clock-to-output. Each writes the writer's view and its
+# launch table to views/raw, from which the view correction stage in the
+# Makefile writes the views.
 $(BUILD)/%/views/abstract.lef: $(BUILD)/%/views.sha
 	mkdir -p $(@D)
 	rm -f $(@D)/views.time
@@ -68,8 +70,6 @@ $(BUILD)/%/views/abstract.lef: $(BUILD)/%/views.sha
 	  $(LAYOUT_ENV) CORNER=$$corner $(TIMED) $(@D)/views.time laypnr -exit flow/common/views.tcl \
 	    > $(@D)/views_$$corner.log 2>&1 || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
 	done
-
-$(BUILD)/%/views/SS.lib: $(BUILD)/%/views/abstract.lef ;
 
 # ---------------------------------------------------------------- stage health
 # Constraint, supply, macro and slack report of a saved stage, read by
