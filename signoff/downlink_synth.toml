@@ -52,6 +52,13 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 registers = ["u_filter.*"]
 reason = "the even and odd live-flag chains of each filter phase hold equal values from reset on, and synthesis keeps one register for each equal pair; the equivalence checker proves the netlist equal to the RTL"
 
+# Derates: the partition's timing views were written under the partition's
+# own 5 % derates, which their arcs hold, so both modes' constraints set the
+# derates of the beam_pair cells back to 1 rather than count them twice.
+
+[timing]
+depth_derates = "the beam_pair cells are the partition's timing views, whose arcs were written under the partition's own 5 % early and late derates; the top's constraints set their cell derates to 1 so that the variation is counted once, and flat timing of both netlists keeps the 5 % on every cell of the partition"
+
 # Port budgets of the scan ports and of the shift mode
 
 [[timing.port]]

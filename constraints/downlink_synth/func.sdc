@@ -19,6 +19,17 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
+# The partition's timing views were written under the partition's own 5 %
+# derates, which their arcs hold, so the top's derates are set back to 1 on
+# those cells rather than counted a second time. Flat timing reads the
+# partition's netlist, where no such cell exists and the 5 % stand on every
+# cell of the partition.
+set partition_views [get_lib_cells -quiet */beam_pair]
+if {[llength $partition_views] > 0} {
+  set_timing_derate -early 1.0 -cell_delay $partition_views
+  set_timing_derate -late  1.0 -cell_delay $partition_views
+}
+
 # ---------------------------------------------------------------- mode
 # Scan shift and test mode are off, which also selects the synchronized
 # resets over the test bypass.
