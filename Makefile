@@ -419,14 +419,17 @@ check-partition-views: $(foreach corner,$(PARTITION_VIEW_CORNERS),$(PARTITION_CH
 	  --exclude "test_mode=held at 0 in the functional mode, no path in the block; the view gives 0 ps arrival, required time and slack"
 
 # check-boundary-paths sets the top's slack, timed through the partition
-# views as its sign-off times them, beside flat timing's on the 20 worst
-# paths from partition outputs to top registers and from top registers to
-# partition inputs, setup at SS and hold at FF, on the sign-off netlists and
-# parasitics of both levels. BOUNDARY_VIEWS names other views, such as the
-# writer's uncorrected ones in views/raw, which the check must fail on.
+# views as its sign-off times them, beside flat timing's, setup at SS and
+# hold at FF, on the sign-off netlists and parasitics of both levels: in
+# the functional mode on the 20 worst paths from partition outputs to top
+# registers and from top registers to partition inputs, and in the shift
+# mode on the worst path through each of the partitions' 48 scan pins,
+# which the top's shift mode times through the same functional views.
+# BOUNDARY_VIEWS names other views, such as the writer's uncorrected ones in
+# views/raw, which the check must fail on.
 BOUNDARY       := $(CHECKS)/boundary
 BOUNDARY_VIEWS ?= $(FINISHED)/beam_pair/views
-BOUNDARY_RUNS  := SS_max FF_min
+BOUNDARY_RUNS  := func_SS_max func_FF_min shift_SS_max shift_FF_min
 
 .PHONY: check-boundary-paths
 check-boundary-paths:
@@ -436,8 +439,8 @@ check-boundary-paths:
 	  $(call boundary_session,view); \
 	  $(call boundary_session,flat); \
 	done
-	python3 scripts/compare_boundary_paths.py $(BOUNDARY) $(addprefix --run ,$(BOUNDARY_RUNS)) \
-	  --tolerance 5 --count 20 --table $(BOUNDARY)/table.txt
+	python3 scripts/compare_boundary_paths.py $(BOUNDARY) --run func_SS_max --run func_FF_min \
+	  --run shift_SS_max=24 --run shift_FF_min=24 --tolerance 5 --table $(BOUNDARY)/table.txt
 
 help: help-handoff
 help-handoff:

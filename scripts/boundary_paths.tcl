@@ -14,7 +14,11 @@
 #               partition pin to the same top register, or from the same top
 #               register through the same partition pin.
 #
-# SIDE is max (setup) or min (hold). Slacks are in the library's unit (ps).
+# SIDE is max (setup) or min (hold), SDC the mode's constraints. With PINS
+# set (patterns such as "scan_in* scan_out*"), the view session takes instead the worst
+# path through each partition pin of that name, whatever its other end: a
+# top register or port, or another partition's pin. Slacks are in the
+# library's unit (ps).
 
 set platform $::env(PLATFORM_DIR)
 set corner   $::env(CORNER)
@@ -47,6 +51,12 @@ if {$model eq "flat"} {
 }
 
 proc ps {value} { format %.2f $value }
+
+# Slack and data arrival at the endpoint of a path
+proc slack_and_arrival {end} {
+  set last [lindex [get_property $end points] end]
+  return [list [ps [get_property $end slack]] [ps [get_property $last arrival]]]
+}
 
 # The partition pin that a path crosses, in the direction given.
 proc crossing_pin {end direction} {
@@ -89,18 +99,64 @@ proc top_only {pins} {
 set top_data_pins  [top_only [all_registers -data_pins]]
 set top_clock_pins [top_only [all_registers -clock_pins]]
 
-# The clock pin of the register whose output starts a path
+proc matches_any {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
+proc is_partition_pin {name} {
+  regexp {^u_part[0-9]+/[^/]+$} $name
+}
+
+# The clock pin of the register whose output starts a path, the port that
+# starts it, or the partition pin that starts it.
 proc clock_pin_of {start} {
-  set instance [file dirname [get_full_name $start]]
+  set name [get_full_name $start]
+  if {[is_partition_pin $name] || [llength [get_ports -quiet $name]] == 1} {
+    return $name
+  }
+  set instance [file dirname $name]
   set pin [lindex [get_pins -quiet [list $instance/CLK $instance/clk]] 0]
   if {$pin eq ""} { error "no clock pin on $instance" }
   return [get_full_name $pin]
 }
 
+# A pin or port by name
+proc pin_or_port {name} {
+  set port [get_ports -quiet $name]
+  if {[llength $port] == 1 && ![string match */* $name]} { return $port }
+  return [get_pins $name]
+}
+
 set path_flag [expr {$side eq "max" ? "max" : "min"}]
 if {$model eq "view"} {
   set handle [open $out w]
-  puts $handle "kind\tpartition_pin\tregister_pin\tstartpoint\tendpoint\tview_slack_ps"
+  puts $handle "kind\tpartition_pin\tregister_pin\tstartpoint\tendpoint\tview_slack_ps\tview_arrival_ps"
+  if {[info exists ::env(PINS)]} {
+    # The worst path through each partition pin of the pattern
+    foreach pin $block_outputs {
+      set name [get_full_name $pin]
+      if {![matches_any $::env(PINS) [file tail $name]]} { continue }
+      set end [lindex [find_timing_paths -through $pin -path_delay $path_flag] 0]
+      if {$end eq ""} { error "no path through $name" }
+      set other [get_full_name [get_property $end endpoint]]
+      puts $handle [join [list out $name $other [get_full_name [get_property $end startpoint]] $other \
+                            {*}[slack_and_arrival $end]] \t]
+    }
+    foreach pin $block_inputs {
+      set name [get_full_name $pin]
+      if {![matches_any $::env(PINS) [file tail $name]]} { continue }
+      set end [lindex [find_timing_paths -through $pin -path_delay $path_flag] 0]
+      if {$end eq ""} { error "no path through $name" }
+      set start [get_property $end startpoint]
+      puts $handle [join [list in $name [clock_pin_of $start] [get_full_name $start] \
+                            [get_full_name [get_property $end endpoint]] {*}[slack_and_arrival $end]] \t]
+    }
+    close $handle
+    exit
+  }
   # From partition outputs to the top's registers
   set ends [find_timing_paths -through $block_outputs -to $top_data_pins \
               -path_delay $path_flag -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
@@ -109,7 +165,7 @@ if {$model eq "view"} {
     if {$pin eq ""} { error "no partition output on the path to [get_full_name [get_property $end endpoint]]" }
     set register [get_full_name [get_property $end endpoint]]
     puts $handle [join [list out $pin $register [get_full_name [get_property $end startpoint]] $register \
-                          [ps [get_property $end slack]]] \t]
+                          {*}[slack_and_arrival $end]] \t]
   }
   # From the top's registers to partition inputs
   set ends [find_timing_paths -from $top_clock_pins -to $block_inputs \
@@ -118,32 +174,38 @@ if {$model eq "view"} {
     set pin [get_full_name [get_property $end endpoint]]
     set register [clock_pin_of [get_property $end startpoint]]
     puts $handle [join [list in $pin $register [get_full_name [get_property $end startpoint]] $pin \
-                          [ps [get_property $end slack]]] \t]
+                          {*}[slack_and_arrival $end]] \t]
   }
   close $handle
 } else {
   set table [open $::env(PATHS)]
   set lines [split [string trim [read $table]] \n]
   close $table
-  if {[lindex $lines 0] ne "kind\tpartition_pin\tregister_pin\tstartpoint\tendpoint\tview_slack_ps"} {
+  if {[lindex $lines 0] ne "kind\tpartition_pin\tregister_pin\tstartpoint\tendpoint\tview_slack_ps\tview_arrival_ps"} {
     error "$::env(PATHS): not a view path table"
   }
   set handle [open $out w]
-  puts $handle "kind\tpartition_pin\tregister_pin\tflat_startpoint\tflat_endpoint\tflat_slack_ps"
+  puts $handle "kind\tpartition_pin\tregister_pin\tflat_startpoint\tflat_endpoint\tflat_slack_ps\tflat_arrival_ps"
   foreach line [lrange $lines 1 end] {
     lassign [split $line \t] kind pin register
-    if {$kind eq "out"} {
-      set ends [find_timing_paths -through [get_pins $pin] -to [get_pins $register] -path_delay $path_flag]
+    # The other end is a top register or port, or another partition's pin,
+    # which flat timing passes through.
+    if {$kind eq "out" && [is_partition_pin $register]} {
+      set ends [find_timing_paths -through [get_pins $pin] -through [get_pins $register] -path_delay $path_flag]
+    } elseif {$kind eq "out"} {
+      set ends [find_timing_paths -through [get_pins $pin] -to [pin_or_port $register] -path_delay $path_flag]
+    } elseif {[is_partition_pin $register]} {
+      set ends [find_timing_paths -through [get_pins $register] -through [get_pins $pin] -path_delay $path_flag]
     } else {
-      set ends [find_timing_paths -from [get_pins $register] -through [get_pins $pin] -path_delay $path_flag]
+      set ends [find_timing_paths -from [pin_or_port $register] -through [get_pins $pin] -path_delay $path_flag]
     }
     if {[llength $ends] == 0} {
-      puts $handle [join [list $kind $pin $register - - none] \t]
+      puts $handle [join [list $kind $pin $register - - none none] \t]
       continue
     }
     set end [lindex $ends 0]
     puts $handle [join [list $kind $pin $register [get_full_name [get_property $end startpoint]] \
-                          [get_full_name [get_property $end endpoint]] [ps [get_property $end slack]]] \t]
+                          [get_full_name [get_property $end endpoint]] {*}[slack_and_arrival $end]] \t]
   }
   close $handle
 }
