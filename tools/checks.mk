@@ -32,18 +32,20 @@ $(BUILD)/checks/flat/%.slack: $$(FLAT_INPUTS) scripts/flat_timing.tcl
 	  || { tail -20 $(@D)/$*.log; rm -f $@; exit 1; }
 
 # ---------------------------------------------------------------- boundary paths
-# One session of scripts/boundary_paths.tcl for run $$run (CORNER_SIDE) of
-# the top's functional mode, on the sign-off netlists and parasitics of both
-# levels; MODEL view times the top through the partition views in
-# BOUNDARY_VIEWS, MODEL flat through the partition's netlist.
+# One session of scripts/boundary_paths.tcl for run $$run (MODE_CORNER_SIDE)
+# of the top, on the sign-off netlists and parasitics of both levels; MODEL
+# view times the top through the partition views in BOUNDARY_VIEWS, MODEL
+# flat through the partition's netlist. A shift run takes the worst path
+# through each scan pin of the partitions.
 # $(call boundary_session,MODEL)
-boundary_session = corner=$${run%_*}; side=$${run\#*_}; \
+boundary_session = mode=$${run%%_*}; corner=$${run\#*_}; side=$${corner\#*_}; corner=$${corner%_*}; \
+	if [ $$mode = shift ]; then export PINS="scan_in* scan_out*"; else unset PINS; fi; \
 	PLATFORM_DIR=$(PLATFORM_DIR) MODEL=$(1) CORNER=$$corner SIDE=$$side THREADS=$(THREADS) \
 	OUT=$(BOUNDARY)/$(1)_$$run.tsv PATHS=$(BOUNDARY)/view_$$run.tsv VIEW_LIB=$(BOUNDARY_VIEWS)/$$corner.lib \
 	TOP_NETLIST=$(FINISHED)/signoff/downlink_synth/layout/final.v \
 	TOP_SPEF=$(FINISHED)/signoff/downlink_synth/parasitics/$$corner.spef \
 	BLOCK_NETLIST=$(FINISHED)/signoff/beam_pair/layout/final.v \
 	BLOCK_SPEF=$(FINISHED)/signoff/beam_pair/parasitics/$$corner.spef \
-	BLOCK_INSTANCES="$(PARTITIONS)" SDC=constraints/downlink_synth/func.sdc \
+	BLOCK_INSTANCES="$(PARTITIONS)" SDC=constraints/downlink_synth/$$mode.sdc \
 	  laypnr -exit scripts/boundary_paths.tcl > $(BOUNDARY)/$(1)_$$run.log 2>&1 \
 	  || { tail -20 $(BOUNDARY)/$(1)_$$run.log; exit 1; }
