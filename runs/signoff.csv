@@ -35,4 +35,4 @@ downlink_synth,power_mw,1006.7
 downlink_synth,setup_slack_ns,0.004999
 downlink_synth,synth_cells,33845
 downlink_synth,timed_endpoints,45102
-downlink_synth,wire_length_um,466692
+downlink_synth,wire_length_um,446657
