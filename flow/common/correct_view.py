@@ -10,9 +10,11 @@ arrival, so the late arc is short and the early arc long by half that
 spread. The correction adds half the spread of the worst late path's
 register to the late arcs of the output, and takes half the spread of the
 worst early path's register off its early arcs (the groups that carry an
-sdf_cond, as the writer marks them). For a path from a partition's output
-the writer also takes the partition's early arc into the late arc and its
-late arc into the early one, so the spread of those two arcs joins.
+sdf_cond, as the writer marks them). For a path from a hardened
+partition's output the launching "register" is the partition's clock pin,
+and the writer takes the partition view's own arcs; the top's constraints
+set those cells' derates to 1, since the partition view's arcs already hold
+its derates, so nothing more is added for them.
 
 With --clock-arrival, the clock tree paths of each clock pin are moved so
 that at zero slew they give the mean early and late arrival at the level's
@@ -30,40 +32,8 @@ import re
 import sys
 
 
-def output_spreads(path):
-    """{pin: late minus early clock-to-output arc} of a block view, in ps.
-
-    The first value of each arc's cell_rise table is taken, at the smallest
-    clock slew and load.
-    """
-    arcs, pin, early, edge = {}, None, False, False
-    for line in open(path).read().splitlines():
-        stripped = line.strip()
-        match = re.match(r'pin\("(.+)"\)', stripped)
-        if match:
-            pin = match.group(1)
-        elif stripped.startswith("timing()"):
-            early, edge = False, False
-        elif stripped.startswith("sdf_cond"):
-            early = True
-        elif stripped.startswith("timing_type : rising_edge"):
-            edge = True
-        elif stripped.startswith("cell_rise(") and edge:
-            arcs.setdefault(pin, {})["pending"] = "early" if early else "late"
-        elif stripped.startswith("values(") and "pending" in arcs.get(pin, {}):
-            first = stripped[len('values("'):].split(",")[0].strip('");\\')
-            arcs[pin][arcs[pin].pop("pending")] = float(first)
-    return {pin: values["late"] - values["early"] for pin, values in arcs.items()
-            if "early" in values and "late" in values}
-
-
-def read_launch(path, blocks):
-    """{(port, side): correction in ps} from the view session's launch table.
-
-    A path that starts at a partition's output gets the partition's early
-    arc in the late model arc and its late arc in the early one, so the
-    whole spread of that output's two arcs in the partition's view joins.
-    """
+def read_launch(path):
+    """{(port, side): correction in ps} from the view session's launch table."""
     found = {}
     lines = open(path).read().splitlines()
     if not lines or lines[0].split("\t")[:2] != ["port", "side"]:
@@ -71,11 +41,6 @@ def read_launch(path, blocks):
     for line in lines[1:]:
         port, side, start, register, master, early, late, slew = line.split("\t")
         found[(port, side)] = (float(late) - float(early)) / 2
-        if master in blocks:
-            block_pin = start.split("/", 1)[1]
-            if block_pin not in blocks[master]:
-                sys.exit(f"{master} view has no early and late arcs on {block_pin}")
-            found[(port, side)] += blocks[master][block_pin]
     return found
 
 
@@ -116,18 +81,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("liberty")
     parser.add_argument("--launch", required=True, help="launch_CORNER.tsv of the view session")
-    parser.add_argument("--block", action="append", default=[], metavar="MASTER=LIB",
-                        help="timing view of a hardened block of the same corner")
     parser.add_argument("--clock-arrival", help="clock_CORNER.tsv of the view session; "
                         "without it the clock tree paths stay as written")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
-    blocks = {}
-    for entry in args.block:
-        master, path = entry.split("=", 1)
-        blocks[master] = output_spreads(path)
-    launch = read_launch(args.launch, blocks)
+    launch = read_launch(args.launch)
     text = open(args.liberty).read()
     trees = tree_shifts(text, read_pin_means(args.clock_arrival)) if args.clock_arrival else {}
     out, pin, group, shift, corrected = [], None, None, None, set()

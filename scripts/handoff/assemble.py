@@ -114,7 +114,6 @@ def main():
         name = f"lib/{TOP}_{corner}.lib"
         run(HERE.parent.parent / "flow" / "common" / "correct_view.py", work / "views" / f"{TOP}_{corner}.lib",
             "--launch", work / "views" / f"launch_{corner}.tsv",
-            "--block", f"{PARTITION}={build / PARTITION / 'views' / f'{corner}.lib'}",
             "--clock-arrival", work / "views" / f"clock_{corner}.tsv", "-o", out / name)
         contents[name] = f"timing view of the top, func mode, {corner}"
 
