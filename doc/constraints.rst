@@ -32,7 +32,11 @@ Clock      Level    ``func``     ``shift``    Source
 Every clock has an uncertainty of 20 ps for setup and 8 ps for hold. Cell and
 net delays are derated by 5% early and late on the whole design. The SRAM
 views of the partition exist at one corner only, so those three library cells
-are derated by 10% each way.
+are derated by 10% each way. At the top, the six partitions are cells of the
+partition's timing views, whose arcs were written under the partition's own
+5% derates; both top modes set the cell derates of those cells to 1, so that
+the variation is counted once. Flat timing of both netlists has no such cell
+and keeps the 5% on every cell of the partition.
 
 The modes are set by case analysis on the two test ports.
 

@@ -53,22 +53,21 @@ section 3 count from the mean clock arrival at the block's registers, so the
 chip should take that mean as the block's clock latency.
 
 The figures below are late arrivals on extracted wires, derates included,
-from the flat timing of both final layouts in run ``own_checks_05``. The
-release layouts (run ``release_01``) are the same, byte for byte, and its own
-checks gave the same first three columns at every corner.
+from the flat timing of both final layouts in the own checks of run
+``release_02`` (release 1.1).
 
 ======  ==============  ==============  =============  ==============  ==============
 Corner  ``clk`` pin to  Partition pin   ``clk`` pin    Mean of the     ``pclk`` pin
         partition pins  to registers    to any flop    ``clk`` flops   to its flops
 ======  ==============  ==============  =============  ==============  ==============
-SS      228.8 ps        194.7 ps        423.1 ps       407.6 ps        81.3 to 86.8 ps
-TT      190.5 ps        146.9 ps        337.3 ps       322.0 ps        60.6 to 64.9 ps
-FF      170.7 ps        120.7 ps        291.4 ps       275.7 ps        48.8 to 52.5 ps
+SS      224.0 ps        194.7 ps        420.5 ps       403.2 ps        69.5 to 75.7 ps
+TT      186.2 ps        147.0 ps        333.2 ps       318.2 ps        51.8 to 56.3 ps
+FF      166.7 ps        120.7 ps        287.4 ps       272.2 ps        41.4 to 45.1 ps
 Limit   250 ps          350 ps          650 ps
 ======  ==============  ==============  =============  ==============  ==============
 
-The largest clock-pin slew at the typical corner is 41.9 ps against 60 ps
-(run ``release_01``). The corners are those of the kit's libraries: SS at
+The largest clock-pin slew at the typical corner is 45.8 ps against 60 ps
+(run ``release_02``). The corners are those of the kit's libraries: SS at
 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C.
 
 ``pclk`` is asynchronous to ``clk``. Every crossing between the two passes a
@@ -143,8 +142,8 @@ M8     horizontal  1.6         5.4         one pair a pitch  inside the block, j
                                                              via arrays
 =====  ==========  ==========  ==========  ================  ======================================
 
-The block draws 1,004.1 mW in the sustained workload at the typical corner,
-979.8 mW of it in the six partitions (run ``release_01``), which is
+The block draws 1,004.0 mW in the sustained workload at the typical corner,
+979.8 mW of it in the six partitions (run ``release_02``), which is
 1.43 A at 0.70 V.
 
 The static drop of the block is limited to 3 % of the supply on each rail,
@@ -156,8 +155,8 @@ nominal supply and runs at the typical corner. The results are listed below.
 ==================  ================  ================  ================  ===================
 Level               Limit             Drop VDD          Drop VSS          Run
 ==================  ================  ================  ================  ===================
-Top                 2 % (14.0 mV)     1.141 %, 7.99 mV  1.148 %, 8.04 mV  ``release_01``
-Partition           1 % (7.0 mV)      0.511 %, 3.58 mV  0.550 %, 3.85 mV  ``release_01``
+Top                 2 % (14.0 mV)     1.141 %, 7.99 mV  1.148 %, 8.04 mV  ``release_02``
+Partition           1 % (7.0 mV)      0.511 %, 3.58 mV  0.550 %, 3.85 mV  ``release_02``
 Both levels, sum    3 % (21.0 mV)     1.65 %, 11.6 mV   1.70 %, 11.9 mV
 Left to the chip                      1.35 %, 9.4 mV    1.30 %, 9.1 mV
 ==================  ================  ================  ================  ===================
@@ -223,8 +222,7 @@ as synchronous inputs.
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Each chain starts with a
 band of the spine's flops and passes three partition chains of 3,150 or 3,151
 flops, east to west (Floorplan and Power Plan, section 2.9). The chains of
-the final layout are listed below (runs ``own_checks_05`` and ``release_01``,
-on the same layouts). Every flop
+the final layout are listed below (run ``release_02``). Every flop
 inverts, so the data shifted out is the data shifted in, inverted when the
 chain length is odd.
 
@@ -243,12 +241,12 @@ Chain  Length   Top flops  Partition chains, in order           Out
 
 The chains hold 86,217 flops in all, so one load takes 10,778 shift cycles
 (107.8 us at 100 MHz). The 121 flops of the ``pclk`` domain form one segment
-of chain 5 (positions 32 to 152), between two lock-up latches
+of chain 5 (positions 29 to 149), between two lock-up latches
 (``DLLx1_ASAP7_75t_R``, transparent while their clock is low):
 ``scan_lockup_pclk_in`` on ``clk`` ahead of it and ``scan_lockup_pclk_out``
 on ``pclk`` after it. Both ``pclk`` and ``clk`` must therefore pulse in every
 shift cycle, and both scan ports of chain 5 stay on ``clk``. The simulated
-shift of run ``release_01`` passed 128 bits through every chain of both
+shift of run ``release_02`` passed 128 bits through every chain of both
 levels.
 
 9 Hand-off files
@@ -295,29 +293,36 @@ The items below were not checked, or rest on estimates.
 - The memories are black boxes in DRC and LVS, and their power is that of
   their Liberty views plus the specification's figure per macro.
 - Flat timing of both levels meets setup and hold in both modes at SS and
-  FF, by +1.8 ps at the slow corner (run ``release_01``). It is the
-  project's own check in the layout tool's timer, which adds a term for
-  inputs that switch together on some adder carry arcs of the partitions
-  that neither level's sign-off counts (run ``flat_02``).
-- The partition's timing views (``lib/beam_pair_*.lib``) are delivered as
-  the layout tool's view writer wrote them, and fail the project's view
-  check (``make check-partition-views``, runs ``views_01`` and
-  ``handoff_03``): every partition output arrives up to 15.9 ps too early
-  for setup and 19.1 ps too late for hold at SS, and 8.5 ps and 10.4 ps at
-  FF, because the clock-to-output arcs carry the launching register's
-  midway clock latency. The top's released views are corrected for the same
-  fault; the partition's are not. The top's sign-off times the partitions
-  through them, so its slack on paths from a partition output is optimistic
-  by as much; flat timing, which reads both netlists, times those paths
-  through the partition's cells and passes. The chip needs only the top's
-  views; the partition's must not be used to time a partition on its own.
+  FF, by +1.6 ps of setup at the slow corner (run ``release_02``), on the
+  top's IFFT path from ``u_ifft.column_q[2][5]`` to
+  ``u_ifft.u_second_stage.even_diff_q[19]``. It is the project's own check
+  in the layout tool's timer, on that tool's extraction; on the sign-off
+  parasitics the same check gives +8.5 ps, equal to the top's sign-off
+  slack. It also adds a term for inputs that switch together on some adder
+  carry arcs of the partitions that neither level's sign-off counts (run
+  ``flat_02``).
+- The partition's timing views (``lib/beam_pair_*.lib``) are those that the
+  flow's view correction stage writes: the launching register's late clock
+  latency in the setup arcs of each output, its early latency in the hold
+  arcs. They agree with the partition's layout within 5 ps at every port at
+  SS, TT and FF (``make check-partition-views``, run ``release_02``). Their
+  arcs hold the partition's 5 % derates, so a chip that times the block by
+  level sets the derates of those cells to 1, as the block's constraints
+  do (Timing Constraints, section 2). Across the partition pins the top's
+  slack through the views agrees with flat timing within 5 ps in both modes
+  (``make check-boundary-paths``, run ``release_02``). The views are written
+  in the functional mode only; the shift mode reads them at the scan ports.
+  At release 1.0 the views carried the midway latency and were derated a
+  second time at the top (runs ``views_01``, ``views_02``).
 - The block's constraints source the sign-off command's helper for the mean
   clock arrival. A chip flow without it reads the boundary constraints of
   ``sdc/`` instead, which give the same budgets as plain delays.
 - The hand-off folder was built and its top views checked (``make
   check-handoff``) on the release layouts and the parasitics of the release
-  sign-off runs (run ``handoff_03``): VIEWS PASS, 0 of 670 ports beyond
-  tolerance at SS and FF. TT and the shift mode were not compared.
+  sign-off runs (run ``release_02``): VIEWS PASS, 0 of 670 ports beyond
+  tolerance at SS and FF, once the top views' correction no longer added a
+  term for the partition's arc spread (commit ``de89007``; with it, 16 of
+  670 failed). TT and the shift mode of the top's views were not compared.
 - The reserved-track report checks that no block shape overlaps a reserved
   track. The spacing of a chip wire on that track to block metal on the
   neighbouring tracks rests on the M7 track pitch and was not checked with a

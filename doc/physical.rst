@@ -404,7 +404,8 @@ M7 shapes on reserved tracks               0
 Setup and hold are repaired after the tree and again on global routes and on
 extracted wires, in four scenes at once: ``func`` and ``shift``, each at the
 slow and fast corners, with 5 % derates and the partition's timing views of
-its final layout. The results are given below, in ps. Slacks after the tree
+its final layout, as the view correction stage writes them (their cells at
+derate 1, Timing Constraints, section 2). The results are given below, in ps. Slacks after the tree
 are on placement estimates.
 
 =====================  ==========  ==========  ==========  ==========
@@ -419,6 +420,12 @@ route, repaired
 Setup WNS, final       +8.6        +164.6      +115.7      +416.3
 Hold WNS, final        +28.7       +8.6        +28.7       +8.6
 =====================  ==========  ==========  ==========  ==========
+
+The table is of an earlier build of the top. The final stage of the release
+1.1 top (run ``release_02``) reports setup of +1.6, +153.8, +122.8 and
++423.0 ps and hold of +27.4, +10.0, +27.4 and +10.0 ps in the same four
+scenes, on the layout tool's extraction; its sign-off gives +8.5 ps setup
+and +9.5 ps hold.
 
 Before the chains were stitched, the twelve partition ``scan_in`` pins fed
 straight from the top's ports failed setup in ``func`` by 86 ps, and in
