@@ -11,26 +11,66 @@ of the time base and ingress. The design is SystemVerilog on the ASAP7 kit.
 
 ![Routed top level: six partitions around the spine](doc/images/downlink_synth_final.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `release-1.0`, which adds this section.
-Its layouts are those of the release run `release_01`: `make signoff
-SIGNOFF_FLAGS=--release` in a fresh clone of commit `1f36a51` with an empty
-build folder, which built both levels from their RTL and ran `signoff run
---release` on each, then the project's own checks. Both levels ended in **SIGNOFF PASS** with the release bars:
+A release is named by a commit of `main`, with the run behind its figures;
+the records and documents that report it come in the commits after. A git
+tag does not reach the repository that is handed over, so the releases are
+named by commit.
+
+| Release | Commit | Run behind its figures | Verdict |
+|---|---|---|---|
+| 1.1 | `de89007` | `release_02`: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `0ace1d0`, then the hand-off and its checks; `de89007` changes only the top views' correction of the hand-off, and the hand-off ran again there | SIGNOFF PASS at both levels at the release bars; every own check, the partition views check and the boundary path check passed; the top's hand-off views passed at `de89007` (they failed at `0ace1d0`, 16 of 670) |
+| 1.0 | `907f30a` | `release_01`: the same from a clean checkout of `1f36a51`, whose layouts `907f30a` keeps | SIGNOFF PASS at both levels at the release bars; the partition views check failed (178 of 596), listed |
+
+Release 1.0 stays buildable from its own commit: `907f30a` holds the flow,
+constraints and records of `release_01`, whose partition views the view
+check failed (178 of 596 ports beyond 5 ps, `views_01`, `handoff_03`).
+
+## Release 1.1
+
+Release 1.1 corrects the partition's timing views at their cause and signs
+the top off again on them. The RTL is that of release 1.0, and so is the
+partition's layout: its final DEF in `release_02` is equal, byte for byte,
+to that of `release_01`.
+
+- The flow's views stage writes the timing-model writer's views to
+  `build/beam_pair/views/raw`, with the launching register of each output;
+  a view correction stage (`flow/common/correct_view.py`) puts the late
+  clock latency into the setup arcs and the early latency into the hold
+  arcs at SS, TT and FF. Those are the views that the top's synthesis,
+  layout and sign-off read, and that the hand-off delivers.
+- The top's constraints set the derates of the partition's view cells to
+  1, since the views' arcs hold the partition's own 5 % (Timing
+  Constraints, section 2). At release 1.0 the views' midway latency and the
+  doubled derate nearly cancelled at the top (`views_02`, section 3).
+- `make signoff` runs `make check-partition-views` after the own checks,
+  so that no run signs the top off on views that fail it, and `make
+  check-boundary-paths` sets the top's slack through the views beside flat
+  timing's across the partition pins, in both modes.
+
+Release 1.1 rests on the release run `release_02`: `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of `0ace1d0` with an empty build
+folder (109 minutes), which built both levels from their RTL, ran `signoff
+run --release` on each, then the own checks and the partition views check.
+Both levels ended in **SIGNOFF PASS** with the release bars:
 
     SIGNOFF PASS beam_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS downlink_synth: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The commits after `1f36a51` change records, documents and the hand-off
-checks only; no layout, constraint or RTL file differs. The partition's and
-the top's final DEFs of `release_01` are equal, byte for byte, to those of
-the closing run `closing_02` and of the main build folder.
+The top's hand-off views failed their check in that run (16 of 670 ports,
+the top's scan outputs), because the top views' correction still added a
+term that had stood in for the doubled derate. `de89007` drops it, and the
+hand-off, built again in the same clone at that commit, passes
+(`release_02`, section 6). `de89007` changes no layout or sign-off
+result: the partition views that its correction stage writes are equal,
+byte for byte, to those that `release_02` signed off on.
 
 What is signed off: both levels, by the sign-off command at the release
 bars, with the product's three layout rules in force (cell padding, the
 reserved M7 tracks and the clock trunk layers, each also reported by the
-project's own rule reports).
+project's own rule reports), on partition views that agree with the
+partition's layout within 5 ps at SS, TT and FF.
 
 What is not signed off, or is a listed miss:
 
@@ -40,47 +80,53 @@ What is not signed off, or is a listed miss:
   sign-off bench cannot hold those checkers (Verification Plan, section
   3.3). Mutant 15 has no rule that does not restate its line. The bars of
   85 % and 70 % are met.
-- The partition's timing views, which the top's synthesis, layout and
-  sign-off read, fail the project's view check (`make
-  check-partition-views`, runs `views_01` and `handoff_03`): every partition output arrives
-  up to 15.9 ps too early for setup and 19.1 ps too late for hold at SS in
-  the view, the view writer's midway-latency fault. The top's sign-off slack
-  on paths from a partition output is optimistic by as much. Flat timing
-  across both levels (`make flat-timing`), which times those paths through
-  the partition's own cells, passes: +1.8 ps setup at SS and +7.8 ps hold
-  at FF. The correction that the top's released views get is not yet
-  applied to the partition's views.
+- The project's flat timing check (`make flat-timing`) meets setup at SS by
+  only +1.6 ps, on the top's IFFT path from `u_ifft.column_q[2][5]` to
+  `u_ifft.u_second_stage.even_diff_q[19]`, on the layout tool's own
+  extraction. On the sign-off parasitics the same flat timing gives +8.5
+  ps, equal to the top's sign-off slack (`release_02`, section 5). No
+  repair of that path was tried in this release.
 - DRC is sampled by the sign-off command: 360 of 1,800 windows at the top
   and 50 of 247 in the partition.
 - The SRAM macros have typical-only timing views, so memory paths at SS
   and FF are estimates, and their power is that of their Liberty views.
-- Flat setup at SS is +1.8 ps, on a path of the top's own logic, and the
-  top clock reaches the partition pins in 228.8 ps against 250 ps.
+- The sign-off's RTL check is not a full proof for 368 of 33,509 compare
+  points at the top and 1,375 of 39,513 in the partition, which rest on
+  20,000 random cycles; the project's own proofs of the final netlists
+  (`make equiv`) end in exit 0 at both levels.
+- The scan enable's buffer tree is repaired on global routes at the top
+  only; the partition's passes the electrical check without it.
+- The partition's views are written in the functional mode only; the top's
+  shift mode reads them at the scan ports, and the shift runs of the
+  boundary path check time those arcs against the partition's netlist
+  (`views_02`, section 5). No shift-mode view is written.
 
 The figures below come from these runs, each with a record in `runs/`:
 
-- `release_01`: `make signoff SIGNOFF_FLAGS=--release` from a clean
-  checkout of `1f36a51` (both release sign-off runs and `make own-checks`),
-  then `make equiv` at both levels on its layouts
-- `closing_02`: `make signoff` from a clean checkout of `d0b92ea`, the same
-  layouts; the partition passed, the top failed only the record check on
-  its cell area, which `1f36a51` renews
-- `handoff_03`: `make handoff`, `make check-handoff` and `make
-  check-partition-views` at `0dab429` on the `release_01` layouts and
-  parasitics
-- `views_01`: the first run of `make check-partition-views`, at `255f0a7`
-  on the same partition layout, with the cause of its miss
-- `closure_01`: the placed top's timing, at `18192e3`, whose placement the
-  release layout keeps
+- `release_02`: `make signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout of `0ace1d0` (both release sign-off runs, `make own-checks` and
+  `make check-partition-views`), then `make handoff`, `make
+  check-handoff`, `make check-partition-views`, `make check-boundary-paths`
+  and `make equiv` at both levels in the same clone, and `make handoff` and
+  `make check-handoff` again at `de89007`; the whole boundary table is
+  `runs/release_02_boundary.txt`
+- `views_02`: the corrected views checked on the release 1.0 partition
+  layout, the derates counted twice, and the boundary path check on the
+  release 1.0 layouts, where it fails with the uncorrected views; commits
+  `6c806c7` to `dc4354f`
+- `release_01`: release 1.0, from a clean checkout of `1f36a51`
+- `views_01`, `handoff_03`: the partition views' miss at release 1.0
+- `closure_01`: the placed top's timing, at `18192e3`
 - `mutants_01`: the testbench checkers for the surviving mutants, at
   `0e262d3`
-- `ci_04`: `.ci/run` on a fresh clone of `26836a1`, with an empty `HOME`
-  (`ci_03` passed the same way on `0dab429`)
+- `ci_05`: `.ci/run` on a fresh clone of `de89007`, with an empty `HOME`
 
-The pictures in `doc/images/` are of the `release_01` layouts, drawn by
+The pictures in `doc/images/` are of the `release_02` layouts (the
+partition's equal to `release_01`'s), drawn by
 `flow/common/picture.tcl`: `*_final.png` as `make final` wrote them, and
 `*_place.png` (the placement density) as `make picture` wrote them at 480
-pixels wide.
+pixels wide (the top's in the main build folder, from a placed DEF equal,
+byte for byte, to that of `release_02`).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -88,31 +134,32 @@ pixels wide.
 | Active streams in the workload | 768 | 768 | bench `workload` | met |
 | Start latency L | at most 192 cycles | 75 cycles | bench `latency` | met |
 | Latency spread over slots | 0 | 0 | bench `latency` | met |
-| Testbench runs | all pass | 11 of 11 | `release_01` | met |
-| Coverage of lines and branches | 90% | partition 98.8% / 96.7%, top 99.3% / 97.7% | `release_01` | met |
-| Mutants caught | 85% overall, 70% control | partition 29/30, 19/20; top 29/30, 18/20 | `release_01` | met, 5 survivors listed |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks | `release_01` | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks | `release_01` | met |
-| Setup slack, every mode and corner | >= 0 | partition +21.5 ps, top +3.2 ps | `release_01` | met |
-| Hold slack, every mode and corner | >= 0 | partition +7.8 ps, top +9.0 ps | `release_01` | met |
-| Flat timing across the hierarchy | >= 0 | func SS +1.8 ps, func FF hold +7.8 ps; shift met | `release_01` | met |
+| Testbench runs | all pass | 11 of 11 | `release_02` | met |
+| Coverage of lines and branches | 90% | partition 98.8% / 96.7%, top 99.3% / 97.7% | `release_02` | met |
+| Mutants caught | 85% overall, 70% control | partition 29/30, 19/20; top 29/30, 18/20 | `release_02` | met, 5 survivors listed |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks | `release_02` | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks | `release_02` | met |
+| Setup slack, every mode and corner | >= 0 | partition +21.5 ps, top +8.5 ps (was +3.2) | `release_02` | met |
+| Hold slack, every mode and corner | >= 0 | partition +7.8 ps, top +9.5 ps | `release_02` | met |
+| Flat timing across the hierarchy | >= 0 | func SS +1.6 ps (+8.5 ps on the sign-off parasitics), func FF hold +7.8 ps; shift met | `release_02` | met, within 2 ps listed |
+| Top slack through the partition views against flat timing | within 5 ps, 20 worst paths each way, func and shift | within 4.2 ps on all 176 paths | `release_02` | met |
+| Partition views against the layout | every port within 5 ps, SS, TT, FF | VIEWS PASS, 0 of 596 (was 178 of 596) | `release_02` | met |
+| Top views against the layout | every port within 5 ps (APB 25 ps) | VIEWS PASS, 0 of 670 ports beyond tolerance at SS and FF, at `de89007` (16 of 670 at `0ace1d0`) | `release_02` | met |
 | Placed top, func SS | >= 0 | met (was -187.7 ps) | `closure_01` | met |
-| Static IR drop | 1% partition, 2% top | 0.55% partition, 1.15% top | `release_01` | met |
-| DRC, LVS | no marker | clean at both levels (DRC on 360 of 1,800 top and 50 of 247 partition windows) | `release_01` | met |
-| Die area | 24,500 um2 partition, 176,000 um2 top | 24,420 um2, 175,356 um2 | `release_01` | met |
-| Clock insertion, pin to any flop | at most 650 ps | 423.1 ps (SS) | `release_01` | met |
-| Top clock to partition pins | at most 250 ps | 228.8 ps (SS) | `release_01` | met |
-| Partition clock tree | at most 350 ps | 194.7 ps (SS) | `release_01` | met |
-| Clock trunk layers | M5/M6 partition, M6/M7 top | 0 shapes off the trunk layers at both levels | `release_01` | met |
-| Reserved M7 tracks | no shape on one | 0 of 2,326 tracks | `release_01` | met |
-| Cell padding | one site beside cells of five or more signal pins | no padded cell closer than its padding | `release_01` | met |
-| SLVT share, all cells | at most 28% | 12.7% | `release_01` | met |
-| Partition utilization | 63% | 61.4% | `release_01` | met |
-| Scan shift through every chain | pattern out unchanged or inverted | 4 partition and 8 top chains, 86,217 flops | `release_01` | met |
-| Equivalence, final netlist to RTL | proved | proved at both levels | `release_01` | met |
-| Top views against the layout | every port within 5 ps (APB 25 ps) | VIEWS PASS, 0 of 670 ports beyond tolerance at SS and FF | `handoff_03` | met |
-| Partition views against the layout | every port within 5 ps | VIEWS FAIL, 178 of 596: every output, by up to 19.1 ps at SS | `handoff_03` | missed, listed |
-| CI | green, about 30 minutes | 22 passed, 0 failed, 24 minutes | `ci_04` | met |
+| Static IR drop | 1% partition, 2% top | 0.55% partition, 1.15% top | `release_02` | met |
+| DRC, LVS | no marker | clean at both levels (DRC on 360 of 1,800 top and 50 of 247 partition windows) | `release_02` | met |
+| Die area | 24,500 um2 partition, 176,000 um2 top | 24,420 um2, 175,356 um2 | `release_02` | met |
+| Clock insertion, pin to any flop | at most 650 ps | 420.5 ps (SS) | `release_02` | met |
+| Top clock to partition pins | at most 250 ps | 224.0 ps (SS; 228.8 at release 1.0) | `release_02` | met |
+| Partition clock tree | at most 350 ps | 194.7 ps (SS) | `release_02` | met |
+| Clock trunk layers | M5/M6 partition, M6/M7 top | 0 shapes off the trunk layers at both levels | `release_02` | met |
+| Reserved M7 tracks | no shape on one | 0 of 2,326 tracks | `release_02` | met |
+| Cell padding | one site beside cells of five or more signal pins | no padded cell closer than its padding | `release_02` | met |
+| SLVT share, all cells | at most 28% | 12.6% | `release_02` | met |
+| Partition utilization | 63% | 61.4% | `release_02` | met |
+| Scan shift through every chain | pattern out unchanged or inverted | 4 partition and 8 top chains, 86,217 flops | `release_02` | met |
+| Equivalence, final netlist to RTL | proved | proved at both levels | `release_02` | met |
+| CI | green, about 30 minutes | 22 passed, 0 failed, 26 minutes | `ci_05` | met |
 
 What is closed: the specification, the reference model, the RTL of both
 levels at full size with `LANES = 4` (768 streams, 90 SRAM macros), the
@@ -120,8 +167,10 @@ testbench, full scan at both levels, both levels routed to GDS with the
 partition's GDS placed six times at the top, the sign-off of both levels at
 the release bars, the three layout rules (cell padding, reserved M7 tracks,
 clock trunk layers), flat timing, the placed top's timing, the equivalence
-of both final netlists to the RTL, and the hand-off folder with its top
-views checked against the layout.
+of both final netlists to the RTL, the partition's timing views against its
+layout, the top's slack across the partition pins against flat timing, and
+the hand-off folder with its views checked against the layouts.
+`signoff/pending` is empty.
 
 ## Hand-off
 
@@ -142,7 +191,9 @@ Integration Notes, section 9, say what each is for.
 
 `make check-handoff` times the top's released LEF and Liberty in a
 one-instance wrapper against the top's own timing at SS and FF, and `make
-check-partition-views` does the same for the partition's views. `make
+check-partition-views` does the same for the partition's views at SS, TT
+and FF. `make check-boundary-paths` sets the top's slack through the
+partition views beside flat timing's across the partition pins. `make
 rule-reports` writes the two rule reports to `build/reports/`.
 
 **RTL freeze** is declared at the RTL of commit `3420ca3`. That commit made
@@ -172,17 +223,18 @@ review or a failing test.
 and writes its views; `make final LEVEL=downlink_synth` then builds the top.
 `make signoff` rebuilds both levels and runs the sign-off command on each,
 then the project's own checks (`make own-checks`, which also writes the
-clock-tree layer and reserved-track reports to `build/reports/`); `make
-signoff SIGNOFF_FLAGS=--release` runs both at the release bars, as the
-release did. Then `make handoff` builds the hand-off folder, and `make
-check-handoff` and `make check-partition-views` check its views (section
-Hand-off). `make bench` runs the testbench, `make equiv LEVEL=...` the
+clock-tree layer and reserved-track reports to `build/reports/`) and `make
+check-partition-views`; `make signoff SIGNOFF_FLAGS=--release` runs both
+at the release bars, as the releases did. Then `make handoff` builds the
+hand-off folder, `make check-handoff` and `make check-partition-views`
+check its views, and `make check-boundary-paths` compares the top's slack
+with flat timing across the partition pins (section Hand-off). `make bench` runs the testbench, `make equiv LEVEL=...` the
 equivalence proof, and `python3 -m pytest tests` the model tests. The tool
 behind each step is listed in Tools, section 2, in `tools/`. Each level's
 layout runs at a fixed thread count, set in the `Makefile`, because a
 layout repeats exactly only at the count that built it. On this machine
-(15 cores, 47 GB) the release's `make signoff` took 99 minutes from an empty
-build folder (`release_01`).
+(15 cores, 47 GB) the release's `make signoff` took 109 minutes from an
+empty build folder (`release_02`).
 
 The project needs the installed `signoff` command, which is its sign-off:
 `signoff run signoff/beam_pair.toml`, then `signoff run
