@@ -429,18 +429,21 @@ check-partition-views: $(foreach corner,$(PARTITION_VIEW_CORNERS),$(PARTITION_CH
 # views/raw, which the check must fail on.
 BOUNDARY       := $(CHECKS)/boundary
 BOUNDARY_VIEWS ?= $(FINISHED)/beam_pair/views
-BOUNDARY_RUNS  := func_SS_max func_FF_min shift_SS_max shift_FF_min
+# Each run as MODE_CORNER_SIDE=PATHS, the paths of each kind that it must
+# compare: 20 worst in func, one for each of the 24 scan pins of each
+# direction in shift.
+BOUNDARY_RUNS  := func_SS_max=20 func_FF_min=20 shift_SS_max=24 shift_FF_min=24
 
 .PHONY: check-boundary-paths
 check-boundary-paths:
 	@rm -rf $(BOUNDARY)
 	@mkdir -p $(BOUNDARY)
-	@for run in $(BOUNDARY_RUNS); do \
+	@for run in $(foreach run,$(BOUNDARY_RUNS),$(firstword $(subst =, ,$(run)))); do \
 	  $(call boundary_session,view); \
 	  $(call boundary_session,flat); \
 	done
-	python3 scripts/compare_boundary_paths.py $(BOUNDARY) --run func_SS_max --run func_FF_min \
-	  --run shift_SS_max=24 --run shift_FF_min=24 --tolerance 5 --table $(BOUNDARY)/table.txt
+	python3 scripts/compare_boundary_paths.py $(BOUNDARY) $(addprefix --run ,$(BOUNDARY_RUNS)) \
+	  --tolerance 5 --table $(BOUNDARY)/table.txt
 
 help: help-handoff
 help-handoff:

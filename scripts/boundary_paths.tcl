@@ -58,13 +58,17 @@ proc slack_and_arrival {end} {
   return [list [ps [get_property $end slack]] [ps [get_property $last arrival]]]
 }
 
+proc is_partition_pin {name} {
+  regexp {^u_part[0-9]+/[^/]+$} $name
+}
+
 # The partition pin that a path crosses, in the direction given.
 proc crossing_pin {end direction} {
   set found ""
   foreach point [get_property $end points] {
     set pin [get_property $point pin]
     set name [get_full_name $pin]
-    if {[regexp {^u_part[0-9]+/[^/]+$} $name] && [get_property $pin direction] eq $direction} {
+    if {[is_partition_pin $name] && [get_property $pin direction] eq $direction} {
       set found $name
       if {$direction eq "output"} { break }
     }
@@ -92,22 +96,16 @@ foreach instance $instances {
 proc top_only {pins} {
   set kept {}
   foreach pin $pins {
-    if {![regexp {^u_part[0-9]+/[^/]+$} [get_full_name $pin]]} { lappend kept $pin }
+    if {![is_partition_pin [get_full_name $pin]]} { lappend kept $pin }
   }
   return $kept
 }
-set top_data_pins  [top_only [all_registers -data_pins]]
-set top_clock_pins [top_only [all_registers -clock_pins]]
 
 proc matches_any {patterns name} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} { return 1 }
   }
   return 0
-}
-
-proc is_partition_pin {name} {
-  regexp {^u_part[0-9]+/[^/]+$} $name
 }
 
 # The clock pin of the register whose output starts a path, the port that
@@ -135,28 +133,28 @@ if {$model eq "view"} {
   set handle [open $out w]
   puts $handle "kind\tpartition_pin\tregister_pin\tstartpoint\tendpoint\tview_slack_ps\tview_arrival_ps"
   if {[info exists ::env(PINS)]} {
-    # The worst path through each partition pin of the pattern
-    foreach pin $block_outputs {
-      set name [get_full_name $pin]
-      if {![matches_any $::env(PINS) [file tail $name]]} { continue }
-      set end [lindex [find_timing_paths -through $pin -path_delay $path_flag] 0]
-      if {$end eq ""} { error "no path through $name" }
-      set other [get_full_name [get_property $end endpoint]]
-      puts $handle [join [list out $name $other [get_full_name [get_property $end startpoint]] $other \
-                            {*}[slack_and_arrival $end]] \t]
-    }
-    foreach pin $block_inputs {
-      set name [get_full_name $pin]
-      if {![matches_any $::env(PINS) [file tail $name]]} { continue }
-      set end [lindex [find_timing_paths -through $pin -path_delay $path_flag] 0]
-      if {$end eq ""} { error "no path through $name" }
-      set start [get_property $end startpoint]
-      puts $handle [join [list in $name [clock_pin_of $start] [get_full_name $start] \
-                            [get_full_name [get_property $end endpoint]] {*}[slack_and_arrival $end]] \t]
+    # The worst path through each partition pin of the pattern; its other
+    # end is the endpoint of a path from an output, and the start of a
+    # path into an input.
+    foreach {kind pins} [list out $block_outputs in $block_inputs] {
+      foreach pin $pins {
+        set name [get_full_name $pin]
+        if {![matches_any $::env(PINS) [file tail $name]]} { continue }
+        set end [lindex [find_timing_paths -through $pin -path_delay $path_flag] 0]
+        if {$end eq ""} { error "no path through $name" }
+        set start [get_property $end startpoint]
+        set finish [get_full_name [get_property $end endpoint]]
+        set other [expr {$kind eq "out" ? $finish : [clock_pin_of $start]}]
+        puts $handle [join [list $kind $name $other [get_full_name $start] $finish \
+                              {*}[slack_and_arrival $end]] \t]
+      }
     }
     close $handle
     exit
   }
+  # Only this part needs the top's own registers.
+  set top_data_pins  [top_only [all_registers -data_pins]]
+  set top_clock_pins [top_only [all_registers -clock_pins]]
   # From partition outputs to the top's registers
   set ends [find_timing_paths -through $block_outputs -to $top_data_pins \
               -path_delay $path_flag -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
