@@ -57,3 +57,4 @@ views_02,2026-12-26,both,partition views check PASS (0 of 596 at SS TT FF) on th
 top_v11,2026-12-26,downlink_synth,gds on the corrected views; signoff whole: levels and record FAIL only (partial partition run; wire length 4.3 % under),8.5,0.0,9.5,0,0,7620.5,b4a25e1
 release_02,2026-12-26,both,make signoff --release: partition SIGNOFF PASS; top SIGNOFF PASS; own checks PASS; partition views PASS; boundary paths PASS; check-handoff FAIL (16 of 670) then PASS at de89007,8.5,0.0,9.5,0,0,7620.5,0ace1d0
 ci_05,2026-12-26,both,CI 22 passed 0 failed (1539 s),,,,,,,de89007
+ci_06,2026-12-26,both,CI 22 passed 0 failed (1650 s),,,,,,,b37683a

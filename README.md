@@ -116,10 +116,13 @@ The figures below come from these runs, each with a record in `runs/`:
   `6c806c7` to `dc4354f`
 - `release_01`: release 1.0, from a clean checkout of `1f36a51`
 - `views_01`, `handoff_03`: the partition views' miss at release 1.0
+- `top_v11`: the top laid out on the corrected views and signed off whole in
+  the main build folder before the release run, at `b4a25e1`
 - `closure_01`: the placed top's timing, at `18192e3`
 - `mutants_01`: the testbench checkers for the surviving mutants, at
   `0e262d3`
-- `ci_05`: `.ci/run` on a fresh clone of `de89007`, with an empty `HOME`
+- `ci_06`: `.ci/run` on a fresh clone of `b37683a`, with an empty `HOME`
+  (`ci_05` passed the same way on the release commit `de89007`)
 
 The pictures in `doc/images/` are of the `release_02` layouts (the
 partition's equal to `release_01`'s), drawn by
@@ -159,7 +162,7 @@ byte for byte, to that of `release_02`).
 | Partition utilization | 63% | 61.4% | `release_02` | met |
 | Scan shift through every chain | pattern out unchanged or inverted | 4 partition and 8 top chains, 86,217 flops | `release_02` | met |
 | Equivalence, final netlist to RTL | proved | proved at both levels | `release_02` | met |
-| CI | green, about 30 minutes | 22 passed, 0 failed, 26 minutes | `ci_05` | met |
+| CI | green, about 30 minutes | 22 passed, 0 failed, 28 minutes | `ci_06` | met |
 
 What is closed: the specification, the reference model, the RTL of both
 levels at full size with `LANES = 4` (768 streams, 90 SRAM macros), the
