@@ -230,6 +230,30 @@ help:
 
 FORCE:
 
+# ---------------------------------------------------------------- release 1.2 sources
+# Release 1.2 is a change of the top made as an ECO of the routed release 1.1
+# layout. rtl/ and tb/ stay those of release 1.1, and the change stands as
+# patches in eco/dac_iq/, which are applied to copies in $(ECO)/src.
+ECO         := $(BUILD)/eco
+ECO_SRC     := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/dac_iq/*.patch))
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/applied $(ECO)/design.json
+
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(shell find rtl tb -type f)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	sha256sum $(ECO_PATCHES) < /dev/null > $@
+
+# The bench of release 1.2 adds one run for the change.
+ECO_RUNS := dac_order
+
+$(ECO)/design.json: design.json scripts/eco_design.py $(ECO_SRC)/applied
+	python3 scripts/eco_design.py design.json --source $(ECO_SRC) $(addprefix --run test=,$(ECO_RUNS)) -o $@
+
 # ---------------------------------------------------------------- own checks
 # Scan shift, flat timing, the targets that sign-off does not measure and
 # the two layout rule reports, on the final layouts of both levels.
