@@ -210,3 +210,73 @@ is fixed in the specification.
        stale, a missing index aborts only its packet (specification 4.10).
      - run ``symbol_rules``: stream 7 with packets A, B, C and one word of B
        dropped
+
+3 Release 1.2
+=============
+
+Release 1.2 adds ``CTRL.IQ_SWAP`` and ``CTRL.Q_NEGATE`` (interface 3.1) as an
+ECO of the routed release 1.1 top. The change touches ``apb_regs``,
+``dac_formatter`` and their wiring in ``downlink_synth``, and leaves
+``beam_pair`` unchanged. The table below gives the cases of the change and
+the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - The bits are held in ``u_apb`` at the west end of the spine and used
+       at the DAC registers at the east end. Taken straight to those
+       registers, they would cross the spine and the new output logic in one
+       714 ps cycle.
+     - high
+     - Two pipeline registers in the formatter (``u_dac.swap_stage``,
+       ``swap_local``, ``negate_stage``, ``negate_local``), as for
+       ``OUT_ENABLE`` (specification 6.7).
+     - timing sign-off of the ECO layout; flat timing of the changed top at
+       SS and FF
+   * - E2
+     - On a path of another depth than ``OUT_ENABLE``, one ``CTRL`` write
+       that sets ``OUT_ENABLE`` and ``IQ_SWAP`` together puts out a sample
+       with the new enable and the old order.
+     - medium
+     - Every ``CTRL`` bit takes the same two registers, so a write applies
+       from one output sample on (interface 1.5, 3.1).
+     - run ``dac_order``: writes while samples flow, each pinned to the
+       sample where it applies
+   * - E3
+     - ``Q = -32768`` has no 16-bit negation, so a plain negation drives
+       -32768 where the conjugate needs +32767. Negating after the
+       saturation also lengthens the output register's path.
+     - high
+     - The negated value is clamped from the rounded sum beside the
+       saturation compare and equals ``min(32767, -Q)`` (specification 6.7).
+     - run ``dac_order``: saturated samples of both signs at ``OUT_GAIN``
+       0xFFF, with and without the swap
+   * - E4
+     - New bits without a reset come up in a random order and sign, so the
+       output differs from release 1.1 after power-up or a core reset.
+     - medium
+     - ``u_apb.iq_swap`` and ``u_apb.q_negate`` are reset to 0 by the core
+       reset, the formatter's four registers by the formatter's reset.
+     - run ``dac_order`` (a core reset clears both bits); the reset runs
+   * - E5
+     - The six new flops join the top's scan chains, so a shift check with
+       release 1.1's chain lengths reads the wrong bits.
+     - medium
+     - The new flops are scan flops, stitched into the chains of the ECO top.
+     - scan shift check of the changed top (``make check`` of the ECO top,
+       chains with the new lengths)
+   * - E6
+     - An ECO that rebuilds or moves ``beam_pair`` would ship a partition
+       that differs from the signed-off release 1.1 partition.
+     - high
+     - The change is in the top's RTL only, and the ECO starts from the
+       routed release 1.1 top.
+     - the ECO sign-off's ``[frozen]`` check; the partition DEF and GDS
+       equal to release 1.1's

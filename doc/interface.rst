@@ -143,6 +143,39 @@ where the time base equals ``4n + L`` for output sample ``n``. Outside those
 cycles the data holds its last value. With ``CTRL.OUT_ENABLE`` clear the
 samples are zero and ``dac_valid`` keeps its pattern.
 
+3.1 I/Q order and spectral inversion
+------------------------------------
+
+In release 1.1 ``dac_i`` carries the in-phase sample and ``dac_q`` the
+quadrature sample, in that fixed order and without spectral inversion, and
+``CTRL`` bits 31:1 read zero.
+
+Release 1.2 adds ``CTRL.IQ_SWAP`` (bit 1) and ``CTRL.Q_NEGATE`` (bit 2). The
+table below gives the samples for each setting, where ``I`` and ``Q`` are the
+saturated samples that release 1.1 drives on ``dac_i`` and ``dac_q``
+(specification section 6.5).
+
+===========  ============  ==================  ==================
+``IQ_SWAP``  ``Q_NEGATE``  ``dac_i``           ``dac_q``
+===========  ============  ==================  ==================
+0            0             I                   Q
+0            1             I                   min(32767, -Q)
+1            0             Q                   I
+1            1             min(32767, -Q)      I
+===========  ============  ==================  ==================
+
+``Q_NEGATE`` gives the complex conjugate, which inverts the spectrum. It acts
+before the swap, and a sample ``Q = -32768`` gives +32767. With both bits 0 the
+output equals release 1.1's, sample for sample.
+
+Both bits are reset to 0 by ``rst_n`` and read back as written. A write
+applies from one output sample on, as for the other core-domain registers
+(section 1.5). A write that changes ``OUT_ENABLE`` and either bit in one access
+applies all three to the same sample. With ``OUT_ENABLE`` clear the samples are
+zero, whatever the two bits. The latency, the ``dac_valid`` pattern and the
+reset and error behaviour of the APB port are unchanged, so an access while the
+core is in reset still ends with ``pslverr`` and no effect.
+
 4 APB registers
 ===============
 
@@ -171,7 +204,8 @@ Address    Name               Domain  Access  Reset         Function
 0x000      ``ID``             pclk    RO      0x444C5301    identification
 0x004      ``STATUS``         pclk    RO      see below     bit 0 CORE_RESET, bit 1 READY
 0x008      ``SCRATCH``        pclk    RW      0x00000000    free for software
-0x100      ``CTRL``           clk     RW      0x00000001    bit 0 OUT_ENABLE
+0x100      ``CTRL``           clk     RW      0x00000001    bit 0 OUT_ENABLE, and in release 1.2 also bit 1
+                                                            IQ_SWAP and bit 2 Q_NEGATE (section 3.1)
 0x104      ``OUT_GAIN``       clk     RW      0x00000100    bits 11:0, output gain, 0x100 is unity
 0x108      ``GUARD_LEVEL``    clk     RW      0x00000000    bits 15:0 GUARD_I, bits 31:16 GUARD_Q, signed
 0x10C      ``GUARD_MASK``     clk     RW      0x00000000    bit 0 bin 0, bit 1 bin 7, bit 2 bin 8, bit 3 bin 9

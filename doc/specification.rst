@@ -561,6 +561,43 @@ The first visibly changed sample is not the latency, because the prototype's
 outer taps are 4e-5 to 6e-4 of its peak, so the testbench measures ``L`` by
 matching the model.
 
+6.7 I/Q order and spectral inversion
+------------------------------------
+
+Release 1.1 drives the in-phase sample of section 6.5 on ``dac_i`` and the
+quadrature sample on ``dac_q``, in that fixed order and without inversion.
+``CTRL`` has only ``OUT_ENABLE`` (bit 0), and bits 31:1 read zero.
+
+Release 1.2 lets software set the order and the spectral sense of the
+samples, so that one block can serve a DAC interface with either I/Q mapping
+and either mixer sideband. ``CTRL`` gains ``IQ_SWAP`` (bit 1) and
+``Q_NEGATE`` (bit 2). With ``I`` and ``Q`` the saturated samples of section
+6.5, the formatter applies them in the order below.
+
+1. ``Q_NEGATE`` replaces ``Q`` by ``min(32767, -Q)``. This is the complex
+   conjugate, which inverts the spectrum. ``Q = -32768`` has no 16-bit
+   negation and gives +32767.
+2. ``IQ_SWAP`` exchanges the rails, so that ``dac_i`` carries the quadrature
+   sample and ``dac_q`` the in-phase sample.
+3. ``OUT_ENABLE`` clear gives zero samples, whatever the two bits.
+
+Both bits are reset to 0 by the core reset, so that the output equals release
+1.1's, sample for sample, until software sets them. They read back in
+``CTRL``, and bits 31:3 read zero. The bits are held beside ``OUT_ENABLE`` in
+the APB registers at the west end of the spine and reach the formatter at the
+east end through the same two pipeline registers. A write therefore applies
+from one output sample on, and a write that changes ``OUT_ENABLE`` and either
+bit applies all of them to the same sample.
+
+To keep the output register's path short, the negated value is taken from the
+30-bit rounded sum ``x`` beside the saturation compare, not from the
+saturated sample. ``x > 32767`` gives -32767, ``x < -32767`` gives +32767, and
+any other ``x`` gives the 16-bit negation of ``x``, which equals
+``min(32767, -sat16(x))`` for every ``x``. One 2:1 select per bit then sets the
+order. The latency, the ``dac_valid`` timing and the behaviour of the resets
+and of the APB port are those of release 1.1. The interface specification,
+section 3.1, gives the behaviour at the ports and the register.
+
 7 Verification
 ==============
 
