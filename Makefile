@@ -41,7 +41,13 @@ downlink_synth_BLACKBOXES := beam_pair
 downlink_synth_LIBS       := $(MACRO_LIBS) $(BUILD)/beam_pair/views/SS.lib
 downlink_synth_LEFS       := $(MACRO_LEFS) $(BUILD)/beam_pair/views/abstract.lef
 
-SDC_FUNC  = constraints/$(1)/func.sdc
+# Release 1.2 is built in a build folder of its own, $(ECO), from patched
+# sources in $(ECO_SRC).
+ECO     := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_TOP := $(ECO)/downlink_synth
+
+SDC_FUNC  = constraints/$(or $($(1)_TOP),$(1))/func.sdc
 SDC_MODES = $(wildcard constraints/$(1)/*.sdc)
 
 # Clock trunk layers and insertion budget of each level, for the clock check
@@ -234,8 +240,6 @@ FORCE:
 # Release 1.2 is a change of the top made as an ECO of the routed release 1.1
 # layout. rtl/ and tb/ stay those of release 1.1, and the change stands as
 # patches in eco/dac_iq/, which are applied to copies in $(ECO)/src.
-ECO         := $(BUILD)/eco
-ECO_SRC     := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/dac_iq/*.patch))
 
 .PHONY: eco-src
@@ -253,6 +257,59 @@ ECO_RUNS := dac_order
 
 $(ECO)/design.json: design.json scripts/eco_design.py $(ECO_SRC)/applied
 	python3 scripts/eco_design.py design.json --source $(ECO_SRC) $(addprefix --run test=,$(ECO_RUNS)) -o $@
+
+# ---------------------------------------------------------------- release 1.2 synthesis
+# The changed top is synthesized as a level of its own from the patched
+# copy, with the settings and partition views of the release 1.1 top.
+downlink_synth_eco_TOP        := downlink_synth
+downlink_synth_eco_RTL         = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(downlink_synth_RTL))
+downlink_synth_eco_BLACKBOXES := $(downlink_synth_BLACKBOXES)
+downlink_synth_eco_LIBS       := $(downlink_synth_LIBS)
+downlink_synth_eco_LEFS       := $(downlink_synth_LEFS)
+
+$(BUILD)/synth/downlink_synth_eco/inputs.sha: $(ECO_SRC)/applied
+
+# ---------------------------------------------------------------- release 1.2 layout
+# The ECO starts from the routed and filled release 1.1 top. eco_cones.py
+# lists the fan-in cones of the changed and new registers of the new
+# netlist, less the gates that the layout already has, and the old gates
+# that only fed the changed registers; the ECO stage (flow/downlink_synth/
+# eco.tcl) makes those edits with every start cell locked, places the new
+# cells, repairs only them and routes incrementally. $(ECO) is laid out as
+# a build folder of its own, whose partition is the release 1.1 partition.
+ECO_NETLIST := $(BUILD)/synth/downlink_synth_eco/netlist.v
+ECO_CHANGES := eco/dac_iq/changes.tsv
+FLOW_ECO    := $(FLOW_SETUP) $(addprefix flow/common/,scenes.tcl clock_nets.tcl scan.tcl scan_chains.tcl) \
+               $(addprefix flow/downlink_synth/,config.tcl finish.tcl eco.tcl) $(LAYOUT_HOOKS) $(TOP_LAYOUT_HOOKS)
+
+$(ECO)/beam_pair:
+	mkdir -p $(ECO)
+	ln -sfn ../beam_pair $@
+
+$(ECO_TOP)/edits.tsv: $(ECO_NETLIST) $(BUILD)/downlink_synth/final.odb $(ECO_CHANGES) flow/common/eco_cones.py
+	mkdir -p $(@D)
+	python3 flow/common/eco_cones.py --new $(ECO_NETLIST) --layout $(BUILD)/downlink_synth/final.v \
+	  --changes $(ECO_CHANGES) --prefix eco_dac_iq --inserted 'scan_lockup_*' -o $@ > $(@D)/edits.log \
+	  || { cat $(@D)/edits.log; rm -f $@; exit 1; }
+	cat $(@D)/edits.log
+
+$(ECO_TOP)/eco.sha: $(ECO_TOP)/edits.tsv $(BUILD)/downlink_synth/final.odb $(TOP_VIEWS) FORCE | $(ECO)/beam_pair
+	$(call stamp,$@,$< $(BUILD)/downlink_synth/final.odb $(call SDC_MODES,downlink_synth) $(TOP_VIEWS) $(FLOW_ECO))
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb flow/downlink_synth/merge_gds.py $(BUILD)/beam_pair/final.gds
+	klayout -zz -r flow/downlink_synth/merge_gds.py -rd def_file=$(ECO_TOP)/final.def -rd gds_file=$@ \
+	  -rd platform=$(PLATFORM_DIR) -rd partition=beam_pair -rd partition_lef=$(BUILD)/beam_pair/views/abstract.lef \
+	  -rd partition_gds=$(BUILD)/beam_pair/final.gds > $(ECO_TOP)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_TOP)/gds.log; rm -f $@; exit 1; }
+
+$(ECO_TOP)/final.png: $(ECO_TOP)/final.odb flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=downlink_synth PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO_TOP)/final.def IMAGE=$@ ROUTED=1 \
+	  openroad -exit -no_init flow/common/picture.tcl > $(ECO_TOP)/picture_final.log 2>&1
+
+.PHONY: eco eco-synth
+eco-synth: $(ECO_NETLIST)
+eco: $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds $(ECO_TOP)/final.png
+
 
 # ---------------------------------------------------------------- own checks
 # Scan shift, flat timing, the targets that sign-off does not measure and
