@@ -3,15 +3,24 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- sources
-BENCH_DIR     ?= build/bench
-BENCH_TOP     := downlink_synth_tb
-BENCH_PERIOD  := 0.714
-BENCH_JOBS    := 4
-BENCH_RUNS    := workload latency arming symbol_rules long_packets ingress_rules reset_core reset_apb reset_pulse reset_presetn reset_both
+# BENCH_RTL_ROOT and BENCH_TB_ROOT name a folder that holds copies of rtl/
+# and tb/ (the patched release 1.2 sources); left empty, the checkout's own
+# folders are built.
+BENCH_DIR      ?= build/bench
+BENCH_RTL_ROOT ?=
+BENCH_TB_ROOT  ?=
+BENCH_TOP      := downlink_synth_tb
+BENCH_PERIOD   := 0.714
+BENCH_JOBS     := 4
+BENCH_RUNS     ?= workload latency arming symbol_rules long_packets ingress_rules reset_core reset_apb reset_pulse reset_presetn reset_both
 
-RTL_PACKAGES  := rtl/common/dls_pkg.sv rtl/common/dls_tables_pkg.sv
-RTL_SOURCES   := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(shell find rtl -name '*.sv')))
-BENCH_SOURCES := tb/models/icg_cell.sv tb/models/ao22_cell.sv $(sort $(wildcard tb/*.sv))
+bench_rtl_root := $(if $(BENCH_RTL_ROOT),$(BENCH_RTL_ROOT)/)
+bench_tb_root  := $(if $(BENCH_TB_ROOT),$(BENCH_TB_ROOT)/)
+
+RTL_PACKAGES  := $(addprefix $(bench_rtl_root),rtl/common/dls_pkg.sv rtl/common/dls_tables_pkg.sv)
+RTL_SOURCES   := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(shell find $(bench_rtl_root)rtl -name '*.sv')))
+BENCH_SOURCES := $(addprefix $(bench_tb_root),tb/models/icg_cell.sv tb/models/ao22_cell.sv) \
+                 $(sort $(wildcard $(bench_tb_root)tb/*.sv))
 BENCH_CASES   := $(shell find tests/cases -name '*.hex' 2>/dev/null)
 
 BENCH_BIN     := $(BENCH_DIR)/obj/$(BENCH_TOP)
@@ -84,3 +93,46 @@ random-start: $(POPPY_LIST) $(BENCH_CASES)
 	  else verdict=FAIL; status=1; fi; \
 	  printf '%-16s seed %-3s %s\n' $$run $$seed $$verdict; \
 	done; done; exit $$status
+
+# ---------------------------------------------------------------- release 1.2
+# The same rules on the copies of rtl/ and tb/ that make eco-src patches,
+# with the run that the change adds. The cases stay those of tests/cases.
+ECO_BENCH_DIR    := $(BUILD)/eco/bench
+ECO_FROZEN_DIR   := $(BUILD)/eco/bench/frozen
+ECO_MUTANTS      := $(BUILD)/eco/mutants
+ECO_MUTANT_FLAGS ?=
+
+.PHONY: eco-bench eco-bench-frozen eco-mutants
+
+eco-bench: eco-src
+	@$(MAKE) --no-print-directory bench BENCH_RTL_ROOT=$(ECO_SRC) BENCH_TB_ROOT=$(ECO_SRC) \
+	  BENCH_DIR=$(ECO_BENCH_DIR) BENCH_RUNS="$(BENCH_RUNS) $(ECO_RUNS)"
+
+# The changed bench on the frozen RTL of rtl/. Each run of the change must end
+# with BENCH FAIL and the checks' own error lines, which shows that its cases
+# see the change. A build failure, a crash or a watchdog end fails the target.
+eco-bench-frozen: eco-src
+	@$(MAKE) --no-print-directory $(ECO_FROZEN_DIR)/obj/$(BENCH_TOP) BENCH_TB_ROOT=$(ECO_SRC) BENCH_DIR=$(ECO_FROZEN_DIR)
+	@status=0; \
+	for run in $(ECO_RUNS); do \
+	  log=$(ECO_FROZEN_DIR)/$$run.log; \
+	  $(ECO_FROZEN_DIR)/obj/$(BENCH_TOP) +verilator+seed+1 +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  grep -E '^(ERROR|MISMATCH)' $$log | head -40; grep -E '^BENCH' $$log; \
+	  if grep -q '^BENCH FAIL [0-9]* errors' $$log && grep -qE '^(ERROR|MISMATCH)' $$log; then \
+	    echo "$$run fails on the frozen RTL, as it must"; \
+	  else \
+	    echo "$$run does not fail on the frozen RTL with errors of its checks"; status=1; \
+	  fi; \
+	done; exit $$status
+
+# Mutants of the lines that the RTL patch adds or changes, all behind one
+# run-time select in an instrumented copy, so that the bench is built once.
+# ECO_MUTANT_FLAGS takes --runs or --cases. The check must fail on the cases
+# that tests/gen_cases.py --without-windows writes, because they judge no
+# sample.
+eco-mutants: eco-src
+	python3 scripts/eco_mutants.py instrument --patch eco/dac_iq/rtl.patch --source $(ECO_SRC) --out $(ECO_MUTANTS)
+	@$(MAKE) --no-print-directory $(ECO_MUTANTS)/bench/obj/$(BENCH_TOP) BENCH_RTL_ROOT=$(ECO_MUTANTS)/src \
+	  BENCH_TB_ROOT=$(ECO_MUTANTS)/src BENCH_DIR=$(ECO_MUTANTS)/bench
+	python3 scripts/eco_mutants.py run --out $(ECO_MUTANTS) --bench $(ECO_MUTANTS)/bench/obj/$(BENCH_TOP) \
+	  --period $(BENCH_PERIOD) --jobs $(BENCH_JOBS) $(ECO_MUTANT_FLAGS)
