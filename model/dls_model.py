@@ -317,6 +317,8 @@ class Registers:
     guard_i: int = 0
     guard_q: int = 0
     guard_mask: int = 0
+    iq_swap: int = 0
+    q_negate: int = 0
 
     @classmethod
     def from_words(cls, ctrl=0x1, out_gain=0x100, guard_level=0, guard_mask=0):
@@ -327,7 +329,14 @@ class Registers:
             guard_i=signed(guard_level & 0xFFFF, 16),
             guard_q=signed((guard_level >> 16) & 0xFFFF, 16),
             guard_mask=guard_mask & 0xF,
+            iq_swap=(ctrl >> 1) & 1,
+            q_negate=(ctrl >> 2) & 1,
         )
+
+    @property
+    def ctrl(self):
+        """CTRL as it reads back, bits 31:3 zero."""
+        return (self.q_negate & 1) << 2 | (self.iq_swap & 1) << 1 | (self.out_enable & 1)
 
 
 # ---------------------------------------------------------------- synthesis bank
@@ -436,11 +445,19 @@ def synthesize(v_i, v_q):
 
 
 def dac_format(acc_i, acc_q, regs=None):
-    """16-bit DAC samples sat16((acc OUT_GAIN + 2^19) >>> 20), zero without OUT_ENABLE."""
+    """16-bit DAC samples sat16((acc OUT_GAIN + 2^19) >>> 20), zero without OUT_ENABLE.
+
+    Q_NEGATE replaces the saturated Q sample q by min(32767, -q), and IQ_SWAP
+    then exchanges the rails.
+    """
     regs = regs or Registers()
     gain = regs.out_gain & 0xFFF
     dac_i = saturate((np.asarray(acc_i) * gain + (1 << 19)) >> 20, 16)
     dac_q = saturate((np.asarray(acc_q) * gain + (1 << 19)) >> 20, 16)
+    if regs.q_negate:
+        dac_q = np.minimum(-dac_q, (1 << 15) - 1)
+    if regs.iq_swap:
+        dac_i, dac_q = dac_q, dac_i
     if not regs.out_enable:
         dac_i = np.zeros_like(dac_i)
         dac_q = np.zeros_like(dac_q)

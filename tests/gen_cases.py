@@ -51,6 +51,12 @@ MODE_HYPOTHESES = 1
 MODE_LAG = 2
 LAG_SPAN = 16
 
+# A write starts at the first pclk falling edge after its time and completes within 8 access
+# cycles, about 134 clk cycles in all. The outcomes of a switch window reach beyond that on both
+# sides, so that a write applied too early or too late is reported with its sample.
+SWITCH_EARLY = 32
+SWITCH_LATE = 160
+
 EVENT = {
     "core_reset": 1,
     "apb_reset": 2,
@@ -233,11 +239,11 @@ class Case:
         n_last = (last_time - LATENCY) // 4
         return n_first, n_last
 
-    def _add_window(self, mode, n_first, count, blocks, packets=0, span=0):
+    def _add_window(self, mode, n_first, count, blocks, packets=0, span=0, marks=None):
         self.windows.append((n_first, count, len(blocks), mode, len(self.samples), packets, span))
-        for late, (dac_i, dac_q) in blocks:
+        for number, (late, (dac_i, dac_q)) in enumerate(blocks):
             if mode == MODE_HYPOTHESES:
-                self.samples.append((late, 0))
+                self.samples.append((late, marks[number] if marks else 0))
             self.samples.extend(zip(dac_i.tolist(), dac_q.tolist()))
 
     def compare(self, packets, first_time, last_time, regs=None):
@@ -266,10 +272,38 @@ class Case:
                          len(playing) + sum(len(group) for group in undecided) + late)
         self.end = max(self.end, last_time)
 
+    def switch(self, packets, write_time, before, after, first_time, last_time):
+        """Window around a register write while samples flow, one outcome for each sample from which
+        the new value can apply.
+
+        The header of each outcome carries the index of its first new sample plus one, and the bench
+        requires that sample to leave after the setup phase of the write and no later than the
+        cycle in which the write completed.
+        """
+        n_first, n_last = self.sample_range(first_time, last_time)
+        old_i, old_q = model.render(packets, n_first, n_last, before)
+        new_i, new_q = model.render(packets, n_first, n_last, after)
+        blocks = []
+        marks = []
+        for j in range(n_last - n_first + 1):
+            leaves = 4 * (n_first + j) + LATENCY
+            if not write_time - SWITCH_EARLY < leaves <= write_time + SWITCH_LATE:
+                continue
+            if old_i[j] == new_i[j] and old_q[j] == new_q[j]:
+                raise ValueError(f"{self.name}: sample {n_first + j} is the same before and after the write")
+            block = (np.concatenate([old_i[:j], new_i[j:]]), np.concatenate([old_q[:j], new_q[j:]]))
+            blocks.append((0, block))
+            marks.append(j + 1)
+        self._add_window(MODE_HYPOTHESES, n_first, n_last - n_first + 1, blocks, len(packets), marks=marks)
+        self.end = max(self.end, last_time)
+
     # ------------------------------------------------ output
 
-    def write_files(self, folder):
+    def write_files(self, folder, windows=True):
         folder.mkdir(parents=True, exist_ok=True)
+        if not windows:
+            self.windows = []
+            self.samples = []
         self.beats.sort(key=lambda beat: beat[0])
         self.events.sort(key=lambda event: event[0])
         self.windows.sort(key=lambda window: window[0])
@@ -1032,6 +1066,92 @@ def reset_both(case):
         reset_at = start + LATENCY + 320 + 4 * LAG_SPAN + 1200
 
 
+# ---------------------------------------------------------------- DAC order
+
+
+ORDER_STEP = 800
+
+
+def dac_order(case):
+    """CTRL.IQ_SWAP and CTRL.Q_NEGATE alone and together, written while samples flow, on saturated
+    samples and with OUT_ENABLE clear, their read-back, and a core reset that clears them."""
+    ready = case.power_on_release + READY_BOUND
+
+    def settings(ctrl, out_gain=0x100):
+        return model.Registers.from_words(ctrl=ctrl, out_gain=out_gain)
+
+    case.read(ready, "CTRL", 0x1, asap=True)
+    streams = spread_order([stream(p, l, (5 * p + 9 * l) % 32) for p in range(6) for l in range(4)])
+    when = ready + 8
+    start_from = frame_start(when + 3 * len(streams) + MIN_LEAD + 200)
+    packets = []
+    for index, s in enumerate(streams):
+        packet = case.packet(s, start_from + (index * 613) % 200, nsym=2, gain=int(case.rng.integers(30, 63)))
+        when = case.send_packet(packet, when)
+        packets.append(packet)
+    time = max(p.start for p in packets) + LATENCY + 64
+
+    # a CTRL write pinned to the sample from which it applies, then the new setting alone
+    def pinned_write(time, before, after):
+        case.event(time, "read_late", addr=REG["CNT_LATE"])
+        write_time = time + 240
+        case.write(write_time, "CTRL", after)
+        case.read(write_time, "CTRL", after & 0x7, asap=True)
+        case.switch(packets, write_time, settings(before), settings(after), write_time - 48, write_time + 192)
+        case.compare(packets, write_time + 260, write_time + 560, settings(after))
+        return write_time + 600
+
+    # release 1.1 order first, then each change of the two bits
+    case.compare(packets, time, time + 300, settings(0x1))
+    time += 400
+    for before, after in ((0x1, 0x3), (0x3, 0x5), (0x5, 0x7), (0x7, 0x1)):
+        time = pinned_write(time, before, after)
+
+    # Zeros with OUT_ENABLE clear, whatever the order bits, and read-back with bits 31:3 zero. The
+    # writes that change OUT_ENABLE with both bits must apply all three from one sample.
+    time = pinned_write(time, 0x1, 0x6)
+    for ctrl in (0x2, 0x4, 0xFFFFFFF8):
+        case.write(time, "CTRL", ctrl)
+        case.read(time, "CTRL", ctrl & 0x7, asap=True)
+        case.compare(packets, time + 300, time + 500, settings(ctrl))
+        time += 600
+    time = pinned_write(time, 0x0, 0xFFFFFFFF)
+
+    # A gain of 16 drives both rails into saturation. Q_NEGATE turns -32768 into +32767 and
+    # +32767 into -32767; without it -32768 passes unchanged, also when swapped onto dac_i.
+    case.write(time, "OUT_GAIN", 0xFFF)
+    case.read(time, "OUT_GAIN", 0xFFF, asap=True)
+    time += 400
+    for ctrl in (0x1, 0x3, 0x5, 0x7):
+        case.write(time, "CTRL", ctrl)
+        first_time, last_time = time + 300, time + ORDER_STEP - 64
+        n_first, n_last = case.sample_range(first_time, last_time)
+        _, plain_q = model.render(packets, n_first, n_last, settings(0x1, 0xFFF))
+        if not ((plain_q == -32768).any() and (plain_q == 32767).any()):
+            raise ValueError(f"{case.name}: the window from {first_time} holds no saturated Q sample of each sign")
+        case.compare(packets, first_time, last_time, settings(ctrl, 0xFFF))
+        time += ORDER_STEP
+    if time > min(model.last_sample_cycle(p) for p in packets):
+        raise ValueError(f"{case.name}: the packets end before the last window at {time}")
+
+    # a core reset clears both bits, and the next packets play in the release 1.1 order
+    release = frame_start(time + 200 + CORE_RESET_CYCLES)
+    ready_after = core_reset(case, release)
+    case.event(release + 8, "wait_ready", asap=True)
+    case.read(release + 8, "CTRL", 0x1, asap=True)
+    case.read(release + 8, "OUT_GAIN", 0x100, asap=True)
+    after_reset = []
+    when = ready_after + 8
+    start = frame_start(when + 3 * 6 + MIN_LEAD + 64)
+    for partition in range(6):
+        packet = case.packet(stream(partition, (partition + 1) % 4, 3 + 5 * partition), start + 11 * partition,
+                             gain=int(case.rng.integers(40, 63)))
+        when = case.send_packet(packet, when)
+        after_reset.append(packet)
+    case.compare(after_reset, start + LATENCY - 32, start + LATENCY + 600)
+    case.counters(start + LATENCY + 608, {})
+
+
 # ---------------------------------------------------------------- four-state run
 
 
@@ -1062,6 +1182,7 @@ RUNS = {
     "reset_pulse": (reset_pulse, 14_000_009, 22),
     "reset_presetn": (reset_presetn, 12_000_021, 20),
     "reset_both": (reset_both, 13_000_005, 18),
+    "dac_order": (dac_order, 16_000_013, 23),
     "xcheck": (xcheck, 15_000_000, 19),
 }
 
@@ -1070,12 +1191,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", default=list(RUNS), help="runs to generate (default: all)")
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    parser.add_argument("--without-windows", action="store_true",
+                        help="leave out every window, for a bench that judges no DAC sample (not for tests/cases)")
     args = parser.parse_args()
     for name in args.runs:
         build, origin, seed = RUNS[name]
         case = Case(name, origin, seed)
         build(case)
-        case.write_files(pathlib.Path(args.out) / name)
+        case.write_files(pathlib.Path(args.out) / name, windows=not args.without_windows)
         cycles = case.events[-1][0] - origin
         print(f"{name:14s} {cycles:7d} cycles {len(case.beats):5d} beats {len(case.events):4d} events "
               f"{len(case.windows):3d} windows {len(case.samples):6d} samples")

@@ -286,6 +286,65 @@ def test_dac_rounding_gain_and_enable():
     assert not dac.any()
 
 
+def test_ctrl_fields_and_read_back():
+    assert model.Registers.from_words() == model.Registers()
+    regs = model.Registers.from_words(ctrl=0xFFFFFFFF)
+    assert (regs.out_enable, regs.iq_swap, regs.q_negate, regs.ctrl) == (1, 1, 1, 0x7)
+    assert model.Registers.from_words(ctrl=0xFFFFFFF8).ctrl == 0
+    for ctrl in range(8):
+        assert model.Registers.from_words(ctrl=ctrl).ctrl == ctrl
+
+
+DAC_ACC = np.array([5 << 12, -(7 << 12), 1 << 40, -(1 << 40), 0, 123 << 12])
+DAC_OTHER = np.array([-(3 << 12), 9 << 12, 11 << 12, -(1 << 40), 1 << 40, -(123 << 12)])
+
+
+def test_dac_iq_swap():
+    plain_i, plain_q = model.dac_format(DAC_OTHER, DAC_ACC)
+    dac_i, dac_q = model.dac_format(DAC_OTHER, DAC_ACC, model.Registers.from_words(ctrl=0x3))
+    assert dac_i.tolist() == plain_q.tolist() and dac_q.tolist() == plain_i.tolist()
+
+
+def test_dac_q_negate():
+    plain_i, plain_q = model.dac_format(DAC_OTHER, DAC_ACC)
+    assert plain_q.tolist() == [5, -7, 32767, -32768, 0, 123]
+    dac_i, dac_q = model.dac_format(DAC_OTHER, DAC_ACC, model.Registers.from_words(ctrl=0x5))
+    assert dac_i.tolist() == plain_i.tolist()
+    assert dac_q.tolist() == [-5, 7, -32767, 32767, 0, -123]
+
+
+def test_dac_negate_before_swap():
+    plain_i, _ = model.dac_format(DAC_OTHER, DAC_ACC)
+    dac_i, dac_q = model.dac_format(DAC_OTHER, DAC_ACC, model.Registers.from_words(ctrl=0x7))
+    assert dac_i.tolist() == [-5, 7, -32767, 32767, 0, -123]
+    assert dac_q.tolist() == plain_i.tolist()
+
+
+def test_dac_saturated_rails_under_negate():
+    # -32768 becomes +32767, because 16 bits hold no +32768, and +32767 becomes -32767
+    acc = np.array([-(1 << 40), 1 << 40, -(32768 << 12), 32767 << 12])
+    _, plain_q = model.dac_format(acc, acc)
+    _, dac_q = model.dac_format(acc, acc, model.Registers(q_negate=1))
+    assert plain_q.tolist() == [-32768, 32767, -32768, 32767]
+    assert dac_q.tolist() == [32767, -32767, 32767, -32767]
+    dac_i, _ = model.dac_format(acc, acc, model.Registers(q_negate=1, iq_swap=1))
+    assert dac_i.tolist() == [32767, -32767, 32767, -32767]
+
+
+@pytest.mark.parametrize("ctrl", [0x0, 0x2, 0x4, 0x6])
+def test_dac_disabled_is_zero_whatever_the_order(ctrl):
+    dac_i, dac_q = model.dac_format(DAC_OTHER, DAC_ACC, model.Registers.from_words(ctrl=ctrl))
+    assert not dac_i.any() and not dac_q.any()
+
+
+def test_render_order_bits_change_only_the_output():
+    packets = [model.Packet(stream=s, start=700 + 37 * s, gain=50, sf=0, symbols=[s % 32]) for s in range(0, 768, 7)]
+    plain_i, plain_q = model.render(packets, 8 * 40, 8 * 200 - 1)
+    dac_i, dac_q = model.render(packets, 8 * 40, 8 * 200 - 1, model.Registers.from_words(ctrl=0x7))
+    assert np.array_equal(dac_i, np.minimum(-plain_q, 32767)) and np.array_equal(dac_q, plain_i)
+    assert np.abs(plain_q).max() > 1000
+
+
 def test_guard_bins():
     regs = model.Registers.from_words(guard_level=(0xFFFF << 16) | 0x1234, guard_mask=0b0101)
     assert (regs.guard_i, regs.guard_q) == (0x1234, -1)
