@@ -17,7 +17,7 @@ $(BUILD)/synth/%/netlist.v: $(BUILD)/synth/%/inputs.sha
 	SYNTH_TOP=$(or $($*_TOP),$*) SYNTH_OUT=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_RTL="$($*_RTL)" SYNTH_BLACKBOXES="$($*_BLACKBOXES)" SYNTH_SDC=$(call SDC_FUNC,$*) \
 	SYNTH_SDC_DIRS="$(SIGNOFF_HOME)" SYNTH_MACRO_LIBS="$($*_LIBS)" SYNTH_MACRO_LEFS="$($*_LEFS)" \
-	SYNTH_VT="$(SYNTH_VT)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_VT="$(SYNTH_VT)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_LIKE="$($*_LIKE)" \
 	  $(TIMED) $(@D)/synth.time gatesyn $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-6]|PROOF-001" $(@D)/synth.log || true

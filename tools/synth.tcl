@@ -62,7 +62,13 @@ if {[llength $gates] > 0} {
 }
 
 # ---------------------------------------------------------------- build
-synthesize -effort [env_list SYNTH_EFFORT medium]
+# A changed text builds its operators as the synthesis that SYNTH_LIKE
+# reports did, so that its netlist can be proved against that one's layout.
+set like {}
+if {[env_list SYNTH_LIKE] ne ""} {
+  set like [list -like [env_list SYNTH_LIKE]]
+}
+synthesize -effort [env_list SYNTH_EFFORT medium] {*}$like
 
 # ---------------------------------------------------------------- results
 write_netlist $out_dir/netlist.v
@@ -71,3 +77,4 @@ report_results                > $out_dir/results.rpt
 report_cell_usage -flat       > $out_dir/cells.rpt
 report_estimate -path_count 4 > $out_dir/estimate.rpt
 report_checks -path_count 20  > $out_dir/paths.rpt
+report_choices                > $out_dir/choices.txt
