@@ -85,7 +85,7 @@ TIMED = /usr/bin/env time -f "%e s elapsed, %M kB peak" -a -o
 SYNTH_SETTINGS = $(SYNTH_VT) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $($(1)_BLACKBOXES)
 
 $(BUILD)/synth/%/inputs.sha: $$($$*_LIBS) FORCE
-	$(call stamp,$@,$($*_RTL) $(call SDC_FUNC,$*) $($*_LIBS) $($*_LEFS) $(SYNTH_SCRIPT),$(call SYNTH_SETTINGS,$*))
+	$(call stamp,$@,$($*_RTL) $(call SDC_FUNC,$*) $($*_LIBS) $($*_LEFS) $(SYNTH_SCRIPT) $($*_LIKE),$(call SYNTH_SETTINGS,$*))
 
 # A level that holds hardened blocks reads their views from the floorplan on,
 # so they are built first.
@@ -266,8 +266,14 @@ downlink_synth_eco_RTL         = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(downlink_sy
 downlink_synth_eco_BLACKBOXES := $(downlink_synth_BLACKBOXES)
 downlink_synth_eco_LIBS       := $(downlink_synth_LIBS)
 downlink_synth_eco_LEFS       := $(downlink_synth_LEFS)
+downlink_synth_eco_LIKE       := $(BUILD)/synth/downlink_synth/choices.txt
 
-$(BUILD)/synth/downlink_synth_eco/inputs.sha: $(ECO_SRC)/applied
+# The operators are built as in the release 1.1 synthesis, whose report of
+# them comes with its netlist, so that the equivalence check can pair the
+# unchanged logic with the layout's.
+$(BUILD)/synth/downlink_synth/choices.txt: $(BUILD)/synth/downlink_synth/netlist.v ;
+
+$(BUILD)/synth/downlink_synth_eco/inputs.sha: $(ECO_SRC)/applied $(downlink_synth_eco_LIKE)
 
 # ---------------------------------------------------------------- release 1.2 layout
 # The ECO starts from the routed and filled release 1.1 top. eco_cones.py
@@ -384,14 +390,15 @@ own-checks:
 	exit $$status
 
 # ---------------------------------------------------------------- sign-off
-# Every level from its sources to GDS, then the sign-off command on each
-# level, the partition first, and the project's own checks, the partition
-# views check among them, so that no run signs the top off on partition
-# views that disagree with the partition's layout. The top is laid
-# out while the partition's sign-off runs, which leaves one whole sign-off at
-# a time. Each step runs whatever the one before it gave, and the target
-# fails if any of them did. SIGNOFF_FLAGS=--release makes both runs the
-# release's.
+# Every level of release 1.1 from its sources to GDS, then the sign-off
+# command on each level, the partition first, and the project's own checks,
+# the partition views check among them, so that no run signs the top off on
+# partition views that disagree with the partition's layout; then the
+# release 1.2 top, an ECO of the release 1.1 top, with its sign-off and the
+# same checks. The top is laid out while the partition's sign-off runs,
+# which leaves one whole sign-off at a time. Each step runs whatever the one
+# before it gave, and the target fails if any of them did.
+# SIGNOFF_FLAGS=--release makes every run the release's.
 SIGNOFF_JOBS     ?= 8
 TOP_SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS    ?=
@@ -406,6 +413,34 @@ signoff:
 	signoff run signoff/downlink_synth.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory check-partition-views || status=1; \
+	$(MAKE) --no-print-directory check-boundary-paths || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+# signoff-eco signs off the release 1.2 top on a built release 1.1 and runs
+# the project's checks on it in its own build folder, $(ECO), where the
+# partition's layout and sign-off are those of release 1.1.
+ECO_SIGNOFF := $(BUILD)/signoff/downlink_synth_eco
+
+.PHONY: signoff-eco eco-checks eco-links
+signoff-eco:
+	@status=0; \
+	$(MAKE) --no-print-directory eco eco-src || exit 1; \
+	signoff run signoff/downlink_synth_eco.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+eco-links: $(ECO)/beam_pair
+	mkdir -p $(ECO)/signoff $(ECO)/synth
+	ln -sfn ../../signoff/beam_pair $(ECO)/signoff/beam_pair
+	ln -sfn ../../signoff/downlink_synth_eco $(ECO)/signoff/downlink_synth
+	ln -sfn ../../synth/downlink_synth_eco $(ECO)/synth/downlink_synth
+
+eco-checks: eco-links
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks BUILD=$(ECO) || status=1; \
+	$(MAKE) --no-print-directory check-boundary-paths BUILD=$(ECO) || status=1; \
+	$(MAKE) --no-print-directory eco-mutants || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- rule reports

@@ -436,6 +436,55 @@ the chains, and the second is bounded by the shift period in ``shift``
 The sign-off runs of the routed top are recorded in ``runs/``, and the items
 that are still open are listed in ``signoff/pending``.
 
+2.13 Release 1.2 ECO
+--------------------
+
+Release 1.2 changes the order and sign of the DAC samples (Interface
+Specification, section 3.1) as an ECO of the routed and filled release 1.1
+top. The start is that top's final database, rebuilt from the committed
+files, whose DEF is equal to that of run ``release_02``. Every start cell
+keeps its place and master, the partitions stay the release 1.1 partition,
+and M8 and M9 carry only the grid, which the ECO does not touch.
+
+The change adds six registers and changes the D logic of ``u_dac.dac_i``,
+``u_dac.dac_q`` and bits 1 and 2 of ``u_apb.core_rdata``. The new cells are
+placed as follows.
+
+================================  ======================  ===============================
+Cells                             Place                   Beside
+================================  ======================  ===============================
+``u_apb.iq_swap``,                west end, x = 51 um     ``u_apb.out_enable``
+``u_apb.q_negate``
+``u_dac.swap_stage``,             west, x = 86 um         ``u_dac.enable_stage``
+``u_dac.negate_stage``
+``u_dac.swap_local``,             east end, x = 553 um    ``u_dac.enable_local``
+``u_dac.negate_local``
+Gates of the new D logic          beside the register     the cells that they drive
+                                  that they feed
+================================  ======================  ===============================
+
+The new registers are scan flops, placed on their anchors' rows and clocked
+from the anchors' clock leaves, so no new branch of the clock tree is built.
+Each joins its anchor's scan chain right after the anchor, and the chain
+lengths that result are given with the results below. A new gate starts at the centre of the cells that it drives,
+from the registers back, so that each cone gathers at its register. The
+legalizer then takes free sites near there, with the one-site padding of
+the layout rules, while every start cell is locked. Fill is not part of the
+frozen layout, so it is taken out first and laid again at the end.
+
+The bits cross the spine as ``OUT_ENABLE`` does. ``swap_stage`` and
+``negate_stage`` are one cycle from ``u_apb`` at the west end, and the
+next cycle takes them about 470 um east to ``swap_local`` and
+``negate_local``. At 714 ps that hop needs repeaters: the release 1.1 top
+carries ``enable_stage`` to ``enable_local`` through ten SLVT buffers
+(BUFx3 to BUFx6f) about 50 um apart. The two new hops get theirs from the
+repair on global routes, which may size, buffer and remove only the ECO's
+cells and buffer only the nets that the edits touched. The D logic of
+``dac_i`` and ``dac_q`` then lies within a few microns of the formatter's
+output registers, and the only new path longer than a cell row is the hop.
+Routing is an incremental session on M2 to M7, with the clock trunks held
+to M6 and M7 and the reserved M7 tracks blocked, as in the routing stage.
+
 3 Partition
 ===========
 
