@@ -312,9 +312,16 @@ $(ECO_TOP)/final.png: $(ECO_TOP)/final.odb flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=downlink_synth PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO_TOP)/final.def IMAGE=$@ ROUTED=1 \
 	  openroad -exit -no_init flow/common/picture.tcl > $(ECO_TOP)/picture_final.log 2>&1
 
+# The cells that the ECO added and removed, drawn on the die.
+$(ECO_TOP)/eco_cells.png: $(ECO_TOP)/final.odb scripts/eco_picture.py
+	$(or $(PYTHON_EXE),python3) scripts/eco_picture.py $(BUILD)/downlink_synth/final.def $(ECO_TOP)/final.def \
+	  --block-size $$(awk '/^MACRO beam_pair/ { on = 1 } on && $$1 == "SIZE" { print $$2 "," $$4; exit }' \
+	    $(BUILD)/beam_pair/views/abstract.lef) \
+	  --registers u_apb.iq_swap u_dac.swap_stage u_dac.swap_local -o $@ > $(ECO_TOP)/eco_cells.log
+
 .PHONY: eco eco-synth
 eco-synth: $(ECO_NETLIST)
-eco: $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds $(ECO_TOP)/final.png
+eco: $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds $(ECO_TOP)/final.png $(ECO_TOP)/eco_cells.png
 
 
 # ---------------------------------------------------------------- own checks

@@ -562,3 +562,97 @@ there (the ingress router's entry and credit tables and the APB counters).
 Only a proof passes. A difference or a run that ends without an answer
 fails the target. A copy of the partition netlist with one XOR2 cell turned
 into an XNOR2 was seen to fail, with the difference at ``beam1_q[3]``.
+
+5 Release 1.2
+=============
+
+Release 1.2 adds ``CTRL.IQ_SWAP`` and ``CTRL.Q_NEGATE`` (Interface
+Specification, section 3.1). Its RTL and testbench are the patches in
+``eco/dac_iq/``, which ``make eco-src`` applies to copies of ``rtl/`` and
+``tb/`` in the build folder, so that ``rtl/`` and ``tb/`` stay those of
+release 1.1. The model takes both bits, with 0 as their default, so every
+case of release 1.1 is generated unchanged.
+
+5.1 The run of the change
+-------------------------
+
+The bench of release 1.2 has the eleven runs of section 3 and one more,
+``dac_order``, which is described below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 12 10
+
+   * - Run
+     - Checks
+     - Findings
+     - Cycles
+   * - ``dac_order``
+     - Windows compared bit for bit after ``CTRL`` is set to 0x1, 0x3, 0x5 and 0x7;
+       six writes while samples flow (0x1 to 0x3, 0x3 to 0x5, 0x5 to 0x7, 0x7 to
+       0x1, 0x1 to 0x6, 0x0 to 0x7), each judged by one outcome for each possible first new
+       sample, where exactly one must match and its first new sample must leave after
+       the write's setup phase and no later than the cycle in which the write ends;
+       at ``OUT_GAIN`` 0xFFF a window for each setting that holds both -32768 and
+       +32767 on the quadrature rail; zero windows for 0x6, 0x2, 0x4 and 0xFFFFFFF8;
+       read-back of every write (0xFFFFFFFF reads 0x7); ``CTRL`` at 0x7, then a core
+       reset, after which ``CTRL`` reads 0x1 and packets leave in release 1.1's order
+     - none
+     - 14,000
+
+The bench patch records the cycles of each APB write's setup phase and end,
+and reads the first new sample of a write from the outcome's header word,
+which is zero in every release 1.1 case. The register checks expect a write
+of 0xFFFFFFFF to ``CTRL`` to read back 0x7.
+
+``make eco-bench`` runs all twelve runs on the patched RTL, and
+``make eco-bench-frozen`` runs ``dac_order`` with the patched bench on the
+frozen RTL and passes only when that run fails with errors of its own
+checks. On the frozen RTL it ends with 19 errors, the first of them the
+read-back of 0x3 as 0x1 and the swapped samples of window 2.
+
+5.2 Mutants of the changed lines
+--------------------------------
+
+The mutant check of the sign-off command draws over the whole design, so it
+places few mutants on the changed lines. ``make eco-mutants``
+(``scripts/eco_mutants.py``) draws mutants only on the lines that the RTL
+patch adds or changes: each operator, condition, select, constant and
+register bit inverted or stuck, and each lost reset. Every mutant sits
+behind one run-time select of an instrumented copy, so the bench is built
+once, and the runs ``dac_order``, ``reset_both``, ``reset_core``,
+``ingress_rules``, ``reset_presetn``, ``reset_apb`` and ``reset_pulse`` are
+tried in turn until one fails or hangs. It passes at the bars of the
+sign-off command's check, as the table below shows.
+
+=================  ========  ======  =====
+Mutants            Caught    Share   Bar
+=================  ========  ======  =====
+All                64 of 74  86.5 %  85 %
+Control logic      43 of 53  81.1 %  70 %
+=================  ========  ======  =====
+
+The ten survivors are listed as misses in the README, since no test was
+found that reveals them. Eight invert or drop the reset of ``swap_stage``,
+``swap_local``, ``negate_stage`` and ``negate_local``. These registers reload
+from ``u_apb``, whose reset has cleared the bits, within two cycles of the
+formatter's reset, and ``dac_i`` and ``dac_q`` are reset themselves and load
+only on an output sample, at least four cycles later. The other two change
+the bound 32767 to 32766 in the two compares of the clamped negation, where
+the clamp and the plain negation give the same value (-32767 and +32767).
+
+The check was seen to fail on a bad input. With the cases that
+``tests/gen_cases.py --without-windows`` writes, which judge no DAC sample,
+it caught 17 of 74 (23.0 %) and 13 of 53 in control logic, and ended with
+ECO MUTANTS FAIL. It also fails on a missing patch, on sources that do not
+match the patch and on a patch without RTL lines.
+
+5.3 Coverage
+------------
+
+On the patched RTL the twelve runs reach 99.3 % of the lines (1,369 of
+1,379) and 97.8 % of the branches (392 of 401) in the sign-off command's
+coverage check; none of the points missed is on a changed line. The
+figures are of a run of ``--only design,bench,coverage`` of the release 1.2
+configuration before its first layout sign-off.
+
