@@ -402,8 +402,9 @@ own-checks:
 # the partition views check among them, so that no run signs the top off on
 # partition views that disagree with the partition's layout; then the
 # release 1.2 top, an ECO of the release 1.1 top, with its sign-off and the
-# same checks. The top is laid out while the partition's sign-off runs,
-# which leaves one whole sign-off at a time. Each step runs whatever the one
+# same checks. The top is laid out while the partition's sign-off runs, and
+# the release 1.1 checks run while the release 1.2 top is laid out and
+# signed off, which leaves one whole sign-off at a time. Each step runs whatever the one
 # before it gave, and the target fails if any of them did.
 # SIGNOFF_FLAGS=--release makes every run the release's.
 SIGNOFF_JOBS     ?= 8
@@ -418,10 +419,12 @@ signoff:
 	signoff run signoff/beam_pair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$top || { status=1; tail -20 $(BUILD)/logs/signoff_top_layout.log; }; \
 	signoff run signoff/downlink_synth.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory check-partition-views || status=1; \
-	$(MAKE) --no-print-directory check-boundary-paths || status=1; \
+	{ checks=0; $(MAKE) --no-print-directory own-checks || checks=1; \
+	  $(MAKE) --no-print-directory check-partition-views || checks=1; \
+	  $(MAKE) --no-print-directory check-boundary-paths || checks=1; \
+	  exit $$checks; } > $(BUILD)/logs/signoff_checks.log 2>&1 & checks=$$!; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	wait $$checks || status=1; cat $(BUILD)/logs/signoff_checks.log; \
 	exit $$status
 
 # signoff-eco signs off the release 1.2 top on a built release 1.1 and runs
@@ -443,10 +446,19 @@ eco-links: $(ECO)/beam_pair
 	ln -sfn ../../signoff/downlink_synth_eco $(ECO)/signoff/downlink_synth
 	ln -sfn ../../synth/downlink_synth_eco $(ECO)/synth/downlink_synth
 
+# The hand-off of the release 1.2 top and its check, in $(ECO)/handoff.
+.PHONY: handoff-eco check-handoff-eco
+handoff-eco: eco-links
+	$(MAKE) --no-print-directory handoff BUILD=$(ECO)
+
+check-handoff-eco: eco-links
+	$(MAKE) --no-print-directory check-handoff BUILD=$(ECO)
+
 eco-checks: eco-links
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks BUILD=$(ECO) || status=1; \
 	$(MAKE) --no-print-directory check-boundary-paths BUILD=$(ECO) || status=1; \
+	$(MAKE) --no-print-directory eco-bench-frozen || status=1; \
 	$(MAKE) --no-print-directory eco-mutants || status=1; \
 	exit $$status
 
@@ -572,4 +584,6 @@ help: help-handoff
 help-handoff:
 	@echo "make handoff builds $(HANDOFF) from the final layouts; make check-handoff times its top views against the layout"
 	@echo "make check-partition-views times the partition's flow views against its layout"
+	@echo "make handoff-eco and check-handoff-eco do the same for the release 1.2 top in $(ECO)"
+	@echo "make eco lays out the release 1.2 top as an ECO of the release 1.1 top; make signoff-eco signs it off and runs its checks"
 	@echo "make check-boundary-paths sets the top's view slack beside flat slack across the partition pins"

@@ -45,3 +45,10 @@ max = 400
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The first ECO run rerouted 593 nets: the 388 that the edits touched and
+# neighbours that the router moved. The bound leaves about a tenth more.
+
+[[goal]]
+figure = "nets_rerouted"
+max = 650
