@@ -329,3 +329,44 @@ The items below were not checked, or rest on estimates.
   chip wire in place.
 - The clock figures of section 2 come from the project's own flat timing, not
   from the released timing views.
+
+11 Release 1.2
+==============
+
+Release 1.2 adds ``CTRL.IQ_SWAP`` and ``CTRL.Q_NEGATE`` (Interface
+Specification, section 3.1). Both reset to 0, which gives the sample order
+and sign of release 1.1, so software that never writes them sees no change.
+The block is an ECO of the routed release 1.1 top. Its ports, pins, pin
+order and outline are those of release 1.1, which the sign-off command's
+``frozen`` check confirms on the DEFs (0 changes each), and the released
+abstract ``lef/downlink_synth.lef`` is equal, byte for byte, to that of
+release 1.1. The partition is release 1.1's.
+
+The hand-off files of the two releases compare as follows (``make
+handoff`` of release 1.1 and ``make handoff-eco`` of release 1.2).
+
+==================================================  ===============  ==========================================
+Files                                               Release 1.2      Why
+==================================================  ===============  ==========================================
+``lef/downlink_synth.lef``, ``lef/beam_pair.lef``   equal            pins, outline and blockages unchanged
+``def/beam_pair.def``, ``db/beam_pair.odb``,        equal            partition unchanged
+``netlist/beam_pair*.v``, ``lib/beam_pair_*.lib``,
+``sdc/beam_pair_*.sdc``
+``sdc/downlink_synth_func.sdc``,                    equal            constraints unchanged
+``sdc/downlink_synth_shift.sdc``
+``def/``, ``db/``, ``gds/``, ``netlist/`` of the    differ           the ECO's cells and wires
+top
+``lib/downlink_synth_*.lib``,                       differ           new timing arcs' values from the new
+``sdc/downlink_synth_boundary_*.sdc``                                layout; the same ports and arcs
+``spef/``                                           differ           extracted again by the sign-off run
+``gds/beam_pair.gds``                               same layout      streamed again, so only the time stamps
+                                                                     of its records differ
+==================================================  ===============  ==========================================
+
+The scan chains of the top gain the six new flops: chain 6 has 10,781 flops
+(four more, after ``u_dac.enable_stage`` and ``u_dac.enable_local``) and
+chain 7 10,779 (two more, after ``u_apb.out_enable``), so one load takes
+10,781 shift cycles. Both chains still shift the data out inverted. The
+clock, power and drop figures of sections 2 and 5 move by less than their
+last digit, apart from the insertion delay at SS (422.1 ps, against 420.5
+ps).

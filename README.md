@@ -27,6 +27,74 @@ Release 1.0 stays buildable from its own commit: `907f30a` holds the flow,
 constraints and records of `release_01`, whose partition views the view
 check failed (178 of 596 ports beyond 5 ps, `views_01`, `handoff_03`).
 
+## Release 1.2
+
+Release 1.2 lets software set the order and the spectral sense of the DAC
+samples: `CTRL` bit 1 `IQ_SWAP` puts the quadrature sample on `dac_i` and
+the in-phase sample on `dac_q`, and bit 2 `Q_NEGATE` negates the quadrature
+sample first, with -32768 taken to +32767 (Interface Specification, section
+3.1). With both bits 0, their reset value, the output is release 1.1's,
+sample for sample. The change is a late one, so it is made as an ECO of the
+routed release 1.1 top, and the partition is not touched.
+
+Which tree builds which release:
+
+| Sources | Builds |
+|---|---|
+| `rtl/`, `tb/` (RTL of `3420ca3`) | release 1.1: both levels, as signed off in `release_02` |
+| `eco/dac_iq/rtl.patch`, `eco/dac_iq/tb.patch` on copies of `rtl/` and `tb/` (`make eco-src`, in `build/eco/src`) | release 1.2: the top's RTL and bench |
+| `eco/dac_iq/changes.tsv` | the registers that the change alters or adds, with the anchors of the new ones |
+
+`make eco` starts from the release 1.1 top's final database, which `make`
+rebuilds from the committed files (its final DEF is equal, byte for byte,
+to that of `release_02`), and ends in a routed and filled top with its
+merged GDS in `build/eco/downlink_synth`:
+
+- The changed top is synthesized with the settings and partition views of
+  release 1.1, its operators built as in the release 1.1 synthesis
+  (`LEVEL_LIKE`), so that the equivalence check pairs the unchanged logic.
+- `flow/common/eco_cones.py` lists the fan-in cones of the changed and new
+  registers of that netlist, less the gates that the layout already has
+  with the same inputs, and the old gates that fed only the changed
+  registers. No tool computes the patch.
+- `flow/downlink_synth/eco.tcl` makes those edits with every start cell
+  locked, makes the six new registers scan flops on their anchors' clock
+  leaves and scan chains, places each new gate by what it drives, repairs
+  only the new logic and the nets that the edits touched, and routes in one
+  incremental session on M2 to M7 with the trunk layers and the reserved M7
+  tracks kept (Physical Description, section 2.13).
+- `signoff/downlink_synth_eco.toml` signs the result off with the locked
+  limits of `downlink_synth` and a `[frozen]` section against the release
+  1.1 top: ports, pins, pin order, outline, placement and clock tree kept,
+  M8, M9, V7 and V8 unchanged, and exceptions only for the six new registers
+  and the cells of the replaced cones. Its goals are at most 400 cells
+  added and none moved.
+- `make signoff` builds and signs off release 1.1 and then, with `make
+  signoff-eco`, the release 1.2 top and its checks in `build/eco`, whose
+  partition is release 1.1's; `make signoff-eco` alone does the second half
+  on a built release 1.1.
+
+The figures of the release 1.2 top so far come from `eco_01`, the ECO and
+its sign-off in the main build folder at `70c1a07`, on the release 1.1
+layouts:
+
+| Figure | Release 1.1 (`release_02`) | Release 1.2 (`eco_01`) |
+|---|---|---|
+| Cells added, removed, resized, moved | | 312, 65, 0, 0 (goals: at most 400 added, none moved) |
+| Nets rerouted | | 581 (goal: at most 650) |
+| Setup, func SS, sign-off | +8.5 ps | +8.3 ps |
+| Hold, func FF, sign-off | +9.5 ps | +9.5 ps |
+| Flat timing, func SS setup (own check) | +1.6 ps | +1.7 ps, same IFFT path |
+| Top slack through the views against flat timing | within 4.2 ps, 176 paths | within 4.2 ps, 184 paths |
+| Clock insertion at SS; top clock at the partition pins | 420.5 ps; 224.0 ps | 422.1 ps; 224.0 ps |
+| Scan chains | 8 at the top, 86,217 flops on the chains of both levels | 8, 86,223 (chain 6 +4, chain 7 +2) |
+| Cell area of the top | 7,620.5 um2 | 7,648.4 um2 |
+
+In `eco_01` every check of the sign-off command passed except `levels`,
+because the partition's last whole run in that folder was older than its
+GDS; the partition's whole run and the renewal of the power figure
+followed (`eco_01`, section 4). The release run of 1.2 is `release_03`.
+
 ## Release 1.1
 
 Release 1.1 corrects the partition's timing views at their cause and signs
@@ -215,7 +283,8 @@ review or a failing test.
 | `tb/`, `tests/` | self-checking top-level testbench, its generated cases and the model tests |
 | `constraints/` | SDC per level and mode |
 | `flow/` | layout flow library and each level's floorplan, pins, power grid, clock and routing stages |
-| `signoff/`, `design.json`, `designs/` | sign-off configuration, the locked limits and the open items |
+| `eco/` | the release 1.2 change as patches of `rtl/` and `tb/`, and its list of changed registers |
+| `signoff/`, `design.json`, `designs/` | sign-off configuration of both releases, the locked limits and the open items |
 | `scripts/` | the project's own checks (floorplan, reserved tracks, clock layers and insertion, scan shift, flat timing, targets) |
 | `runs/` | table and records of the runs, and the sign-off figures |
 | `tools/` | everything that names a particular tool, with versions and the tool of each step |
@@ -239,7 +308,16 @@ layout repeats exactly only at the count that built it. On this machine
 (15 cores, 47 GB) the release's `make signoff` took 109 minutes from an
 empty build folder (`release_02`).
 
+Release 1.2: `make eco` lays out the changed top as an ECO of the built
+release 1.1 top in `build/eco/downlink_synth`, `make signoff-eco` signs it
+off and runs the same checks on it in `build/eco`, `make handoff-eco` and
+`make check-handoff-eco` build and check its hand-off in
+`build/eco/handoff`, and `make eco-bench`, `make eco-bench-frozen` and
+`make eco-mutants` run the bench of the change (Verification Plan, section
+5). `make signoff` ends with `make signoff-eco`.
+
 The project needs the installed `signoff` command, which is its sign-off:
 `signoff run signoff/beam_pair.toml`, then `signoff run
-signoff/downlink_synth.toml`. Only its verdict SIGNOFF PASS counts as signed
+signoff/downlink_synth.toml` and `signoff run
+signoff/downlink_synth_eco.toml`. Only its verdict SIGNOFF PASS counts as signed
 off.
