@@ -485,6 +485,30 @@ output registers, and the only new path longer than a cell row is the hop.
 Routing is an incremental session on M2 to M7, with the clock trunks held
 to M6 and M7 and the reserved M7 tracks blocked, as in the routing stage.
 
+The results of the first ECO (run ``eco_01``) are given below.
+
+=====================================  ==========================================
+Figure                                 Release 1.2 against release 1.1
+=====================================  ==========================================
+Cells added, removed                   312 (183 of the cones, 6 flops, 123
+                                       repeaters and repairs), 65
+Start cells moved or resized           none
+Nets rerouted                          581
+Setup, func SS, sign-off               +8.3 ps (release 1.1: +8.5 ps)
+Hold, func FF, sign-off                +9.5 ps (+9.5 ps)
+Flat timing, func SS setup             +1.7 ps (+1.6 ps), the same IFFT path
+Clock insertion at SS                  422.1 ps (420.5 ps)
+Scan chains 6 and 7                    10,781 and 10,779 flops (10,777 each)
+=====================================  ==========================================
+
+The cones gather at both ends of the spine, as the plan has them, and the
+repeaters of the two hops line the spine between them. The picture below
+marks the cells that the ECO added in red and those that it removed in
+blue, and rings the first new register at each place (``iq_swap``,
+``swap_stage``, ``swap_local``).
+
+.. image:: images/eco_cells.png
+
 3 Partition
 ===========
 

@@ -61,9 +61,13 @@ failed::
   PASS  goals        8 of 8 items passed, 0 s
 
 - ``levels``: the partition's last whole run in this build folder was older
-  than its GDS. For the same reason the power figure left out the six
-  partitions (24.3 mW), and the run recorded it so; the partition's whole
-  run and ``--only power --record`` followed (section 4).
+  than its GDS, which the ECO's GDS rule had streamed again (the same layout
+  with new time stamps). For the same reason the power figure left out the
+  six partitions (24.3 mW against some 1,004 mW with them). The run wrote
+  its 19 figures to ``runs/signoff.csv`` as the first record of
+  ``downlink_synth_eco``; they were not committed, because that power figure
+  is not the block's, and the release run of 1.2, whose partition run comes
+  first, records them instead.
 - ``frozen``: ports, pins, pin order, outline, M8, M9, V7 and V8 unchanged;
   cells added 312, removed 65, resized 0, moved 0; nets rerouted 581.
 - Setup +8.3 ps at func SS (release 1.1: +8.5 ps), hold +9.5 ps at FF
@@ -78,3 +82,21 @@ more), and every chain shifts its pattern out. Flat timing gives +1.7 ps of
 setup at func SS (release 1.1: +1.6 ps) on the same IFFT path, and clock
 insertion reads 422.1 ps at SS (420.5 ps), with the top's clock at the
 partition pins unchanged at 224.0 ps.
+
+``make check-boundary-paths BUILD=build/eco`` compared 184 paths across the
+partition pins, all within 4.21 ps (``BOUNDARY PATHS PASS``). ``make
+eco-bench-frozen`` ended::
+
+  BENCH FAIL 19 errors, the first is printed above
+  dac_order fails on the frozen RTL, as it must
+
+and ``make handoff-eco`` and ``make check-handoff-eco`` built the release 1.2
+hand-off in ``build/eco/handoff`` and timed its top views against the
+layout::
+
+  SS      ports beyond tolerance     0 of 670 compared, 6 unconstrained    pass
+  FF      ports beyond tolerance     0 of 670 compared, 6 unconstrained    pass
+  VIEWS PASS
+
+Its abstract ``lef/downlink_synth.lef`` is equal, byte for byte, to release
+1.1's; the timing views have the same 342 pins and 672 arcs at each corner.

@@ -92,8 +92,10 @@ layouts:
 
 In `eco_01` every check of the sign-off command passed except `levels`,
 because the partition's last whole run in that folder was older than its
-GDS; the partition's whole run and the renewal of the power figure
-followed (`eco_01`, section 4). The release run of 1.2 is `release_03`.
+GDS, so its power figure also left out the partitions and its record was
+not kept (`eco_01`, section 2). The release run of 1.2 is `release_03`.
+
+![Release 1.2 ECO: cells added in red, removed in blue](doc/images/eco_cells.png)
 
 ## Release 1.1
 
