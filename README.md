@@ -97,6 +97,25 @@ not kept (`eco_01`, section 2). The release run of 1.2 is `release_03`.
 
 ![Release 1.2 ECO: cells added in red, removed in blue](doc/images/eco_cells.png)
 
+What is not signed off in release 1.2, or is a listed miss, beside the
+items of release 1.1 below, which hold for the release 1.2 top too:
+
+- Ten mutants of the changed lines survive `make eco-mutants` (64 of 74
+  caught, 43 of 53 in control logic, against bars of 85 % and 70 %): the
+  reset value inverted or dropped on `swap_stage`, `swap_local`,
+  `negate_stage` and `negate_local`, which reload from `u_apb` before any
+  output sample can show them, and the bound 32767 taken to 32766 in both
+  compares of the clamped negation, where both values give the same result
+  (Verification Plan, section 5.2). No test was found that reveals them.
+- The 118 repeaters and 5 other repair cells of the ECO sit on the nets
+  that the edits touched, but the repair on global routes also buffered the
+  shared reset and scan-enable nets that the new flops joined, so the cell
+  count (312 added) is above the cones' own 189.
+- The project's own equivalence proof (`make equiv`) runs on the release
+  1.1 levels only; the release 1.2 top rests on the sign-off command's
+  `equiv` check against the changed top's synthesized netlist and its `rtl`
+  check against the patched RTL.
+
 ## Release 1.1
 
 Release 1.1 corrects the partition's timing views at their cause and signs
