@@ -107,10 +107,13 @@ items of release 1.1 below, which hold for the release 1.2 top too:
   output sample can show them, and the bound 32767 taken to 32766 in both
   compares of the clamped negation, where both values give the same result
   (Verification Plan, section 5.2). No test was found that reveals them.
-- The 118 repeaters and 5 other repair cells of the ECO sit on the nets
-  that the edits touched, but the repair on global routes also buffered the
-  shared reset and scan-enable nets that the new flops joined, so the cell
-  count (312 added) is above the cones' own 189.
+- The cones are cut only at registers and ports. The new flops' reset
+  therefore copies the reset bypass gates of the core and east reset
+  synchronizers (`u_reset.u_core_sync.u_bypass` and
+  `u_reset.u_east_sync.u_bypass`, instantiated AO22 cells) and takes
+  `test_mode` and `rst_n` from their ports, where the repair put 18 of the
+  ECO's 118 repeaters. Cutting the cones also at cells that
+  the layout has under the same name would save those; it was not tried.
 - The project's own equivalence proof (`make equiv`) runs on the release
   1.1 levels only; the release 1.2 top rests on the sign-off command's
   `equiv` check against the changed top's synthesized netlist and its `rtl`
