@@ -214,7 +214,7 @@ is fixed in the specification.
 3 Release 1.2
 =============
 
-Release 1.2 adds ``CTRL.IQ_SWAP`` and ``CTRL.Q_NEGATE`` (interface 3.1) as an
+Release 1.2 adds ``CTRL.IQ_SWAP`` and ``CTRL.Q_NEGATE`` (Interface Specification, section 3.1) as an
 ECO of the routed release 1.1 top. The change touches ``apb_regs``,
 ``dac_formatter`` and their wiring in ``downlink_synth``, and leaves
 ``beam_pair`` unchanged. The table below gives the cases of the change and
@@ -237,16 +237,16 @@ the test or run that covers each.
      - high
      - Two pipeline registers in the formatter (``u_dac.swap_stage``,
        ``swap_local``, ``negate_stage``, ``negate_local``), as for
-       ``OUT_ENABLE`` (specification 6.7).
+       ``OUT_ENABLE`` (Specification, section 6.7).
      - timing sign-off of the ECO layout; flat timing of the changed top at
-       SS and FF
+       SS and FF (run ``eco_01``)
    * - E2
      - On a path of another depth than ``OUT_ENABLE``, one ``CTRL`` write
        that sets ``OUT_ENABLE`` and ``IQ_SWAP`` together puts out a sample
        with the new enable and the old order.
      - medium
      - Every ``CTRL`` bit takes the same two registers, so a write applies
-       from one output sample on (interface 1.5, 3.1).
+       from one output sample on (Interface Specification, sections 1.5 and 3.1).
      - run ``dac_order``: writes while samples flow, each pinned to the
        sample where it applies
    * - E3
@@ -255,7 +255,7 @@ the test or run that covers each.
        saturation also lengthens the output register's path.
      - high
      - The negated value is clamped from the rounded sum beside the
-       saturation compare and equals ``min(32767, -Q)`` (specification 6.7).
+       saturation compare and equals ``min(32767, -Q)`` (Specification, section 6.7).
      - run ``dac_order``: saturated samples of both signs at ``OUT_GAIN``
        0xFFF, with and without the swap
    * - E4
@@ -270,13 +270,14 @@ the test or run that covers each.
        release 1.1's chain lengths reads the wrong bits.
      - medium
      - The new flops are scan flops, stitched into the chains of the ECO top.
-     - scan shift check of the changed top (``make check`` of the ECO top,
-       chains with the new lengths)
+     - scan shift check of the changed top (``make eco-checks``, which runs
+       ``make own-checks`` in ``build/eco``): eight chains, 6 and 7 four and
+       two flops longer (run ``eco_01``)
    * - E6
      - An ECO that rebuilds or moves ``beam_pair`` would ship a partition
        that differs from the signed-off release 1.1 partition.
      - high
      - The change is in the top's RTL only, and the ECO starts from the
        routed release 1.1 top.
-     - the ECO sign-off's ``[frozen]`` check; the partition DEF and GDS
-       equal to release 1.1's
+     - the ECO sign-off's ``[frozen]`` check; the partition DEF and GDS of
+       release 1.1, read by the ECO's build folder (run ``eco_01``)
