@@ -83,7 +83,7 @@ setup at func SS (release 1.1: +1.6 ps) on the same IFFT path, and clock
 insertion reads 422.1 ps at SS (420.5 ps), with the top's clock at the
 partition pins unchanged at 224.0 ps.
 
-``make check-boundary-paths BUILD=build/eco`` compared 184 paths across the
+``make check-boundary-paths BUILD=build/eco`` compared 176 paths across the
 partition pins, all within 4.21 ps (``BOUNDARY PATHS PASS``). ``make
 eco-bench-frozen`` ended::
 

@@ -85,7 +85,7 @@ layouts:
 | Setup, func SS, sign-off | +8.5 ps | +8.3 ps |
 | Hold, func FF, sign-off | +9.5 ps | +9.5 ps |
 | Flat timing, func SS setup (own check) | +1.6 ps | +1.7 ps, same IFFT path |
-| Top slack through the views against flat timing | within 4.2 ps, 176 paths | within 4.2 ps, 184 paths |
+| Top slack through the views against flat timing | within 4.2 ps, 176 paths | within 4.21 ps, 176 paths |
 | Clock insertion at SS; top clock at the partition pins | 420.5 ps; 224.0 ps | 422.1 ps; 224.0 ps |
 | Scan chains | 8 at the top, 86,217 flops on the chains of both levels | 8, 86,223 (chain 6 +4, chain 7 +2) |
 | Cell area of the top | 7,620.5 um2 | 7,648.4 um2 |
