@@ -20,6 +20,7 @@ named by commit.
 
 | Release | Commit | Run behind its figures | Verdict |
 |---|---|---|---|
+| 1.2 | not released | `release_03`: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `fda1349`, which signs off release 1.1 again and then the release 1.2 top | release 1.1 SIGNOFF PASS at both levels again; release 1.2 top SIGNOFF FAIL, 30 of 31 checks passed, `record` failed for want of a committed record (listed in `signoff/pending`) |
 | 1.1 | `de89007` | `release_02`: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `0ace1d0`, then the hand-off and its checks; `de89007` changes only the top views' correction of the hand-off, and the hand-off ran again there | SIGNOFF PASS at both levels at the release bars; every own check, the partition views check and the boundary path check passed; the top's hand-off views passed at `de89007` (they failed at `0ace1d0`, 16 of 670) |
 | 1.0 | `907f30a` | `release_01`: the same from a clean checkout of `1f36a51`, whose layouts `907f30a` keeps | SIGNOFF PASS at both levels at the release bars; the partition views check failed (178 of 596), listed |
 
@@ -74,11 +75,21 @@ merged GDS in `build/eco/downlink_synth`:
   partition is release 1.1's; `make signoff-eco` alone does the second half
   on a built release 1.1.
 
-The figures of the release 1.2 top so far come from `eco_01`, the ECO and
-its sign-off in the main build folder at `70c1a07`, on the release 1.1
-layouts:
+Release 1.2 is not signed off. Its release run `release_03` passed every
+check of the release 1.2 top at the release bars but one: `record` failed,
+because `runs/signoff.csv` holds no committed record of
+`downlink_synth_eco` (the first record, written by `eco_01`, was not kept,
+since its power figure left out the partitions). The miss is listed in
+`signoff/pending`, and the next work is a whole run with `--record` and
+then `make signoff-eco SIGNOFF_FLAGS=--release`. In the same run release
+1.1 passed again at both levels, on layouts equal to `release_02`'s.
 
-| Figure | Release 1.1 (`release_02`) | Release 1.2 (`eco_01`) |
+The figures of the release 1.2 top come from `release_03` and, where that
+run did not reach them, from `eco_01`, the ECO and its sign-off in the main
+build folder at `70c1a07`; both ran on the same layouts, whose DEFs are
+equal byte for byte:
+
+| Figure | Release 1.1 (`release_02`) | Release 1.2 (`release_03`) |
 |---|---|---|
 | Cells added, removed, resized, moved | | 312, 65, 0, 0 (goals: at most 400 added, none moved) |
 | Nets rerouted | | 581 (goal: at most 650) |
@@ -89,11 +100,11 @@ layouts:
 | Clock insertion at SS; top clock at the partition pins | 420.5 ps; 224.0 ps | 422.1 ps; 224.0 ps |
 | Scan chains | 8 at the top, 86,217 flops on the chains of both levels | 8, 86,223 (chain 6 +4, chain 7 +2) |
 | Cell area of the top | 7,620.5 um2 | 7,648.4 um2 |
+| Sign-off of the top at the release bars | SIGNOFF PASS, 30 checks | SIGNOFF FAIL: 30 of 31 passed, `record` failed |
 
-In `eco_01` every check of the sign-off command passed except `levels`,
-because the partition's last whole run in that folder was older than its
-GDS, so its power figure also left out the partitions and its record was
-not kept (`eco_01`, section 2). The release run of 1.2 is `release_03`.
+The release 1.2 hand-off (`make handoff-eco`, `make check-handoff-eco`,
+0 of 670 ports beyond tolerance) comes from `eco_01`. Power with the
+partitions is 1,004.0 mW in `release_03`, as for release 1.1.
 
 ![Release 1.2 ECO: cells added in red, removed in blue](doc/images/eco_cells.png)
 
@@ -195,6 +206,14 @@ What is not signed off, or is a listed miss:
 
 The figures below come from these runs, each with a record in `runs/`:
 
+- `release_03`: `make signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout of `fda1349`, release 1.1 again and then the release 1.2 top;
+  its release 1.1 verdicts and checks repeat those of `release_02` on
+  layouts equal to them
+- `eco_01`: the release 1.2 ECO, its sign-off (not at the release bars),
+  checks and hand-off in the main build folder, at `70c1a07`
+- `ci_07`: `.ci/run` on a fresh clone of `0bc5c9b`, with an empty `HOME`
+
 - `release_02`: `make signoff SIGNOFF_FLAGS=--release` from a clean
   checkout of `0ace1d0` (both release sign-off runs, `make own-checks` and
   `make check-partition-views`), then `make handoff`, `make
@@ -214,7 +233,8 @@ The figures below come from these runs, each with a record in `runs/`:
 - `mutants_01`: the testbench checkers for the surviving mutants, at
   `0e262d3`
 - `ci_06`: `.ci/run` on a fresh clone of `b37683a`, with an empty `HOME`
-  (`ci_05` passed the same way on the release commit `de89007`)
+  (`ci_05` passed the same way on the release commit `de89007`); `ci_07`
+  on `0bc5c9b` has the release 1.2 steps
 
 The pictures in `doc/images/` are of the `release_02` layouts (the
 partition's equal to `release_01`'s), drawn by
@@ -254,7 +274,7 @@ byte for byte, to that of `release_02`).
 | Partition utilization | 63% | 61.4% | `release_02` | met |
 | Scan shift through every chain | pattern out unchanged or inverted | 4 partition and 8 top chains, 86,217 flops | `release_02` | met |
 | Equivalence, final netlist to RTL | proved | proved at both levels | `release_02` | met |
-| CI | green, about 30 minutes | 22 passed, 0 failed, 28 minutes | `ci_06` | met |
+| CI | green, about 30 minutes | 26 passed, 0 failed, 30 minutes beside other runs, with the release 1.2 bench and ECO | `ci_07` | met |
 
 What is closed: the specification, the reference model, the RTL of both
 levels at full size with `LANES = 4` (768 streams, 90 SRAM macros), the
@@ -265,7 +285,8 @@ clock trunk layers), flat timing, the placed top's timing, the equivalence
 of both final netlists to the RTL, the partition's timing views against its
 layout, the top's slack across the partition pins against flat timing, and
 the hand-off folder with its views checked against the layouts.
-`signoff/pending` is empty.
+For release 1.1 `signoff/pending` was empty; it now lists the one miss of
+release 1.2, the record of `downlink_synth_eco`.
 
 ## Hand-off
 
