@@ -419,10 +419,10 @@ signoff:
 	signoff run signoff/beam_pair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$top || { status=1; tail -20 $(BUILD)/logs/signoff_top_layout.log; }; \
 	signoff run signoff/downlink_synth.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	{ checks=0; $(MAKE) --no-print-directory own-checks || checks=1; \
-	  $(MAKE) --no-print-directory check-partition-views || checks=1; \
-	  $(MAKE) --no-print-directory check-boundary-paths || checks=1; \
-	  exit $$checks; } > $(BUILD)/logs/signoff_checks.log 2>&1 & checks=$$!; \
+	{ failed=0; $(MAKE) --no-print-directory own-checks || failed=1; \
+	  $(MAKE) --no-print-directory check-partition-views || failed=1; \
+	  $(MAKE) --no-print-directory check-boundary-paths || failed=1; \
+	  exit $$failed; } > $(BUILD)/logs/signoff_checks.log 2>&1 & checks=$$!; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	wait $$checks || status=1; cat $(BUILD)/logs/signoff_checks.log; \
 	exit $$status
@@ -584,6 +584,6 @@ help: help-handoff
 help-handoff:
 	@echo "make handoff builds $(HANDOFF) from the final layouts; make check-handoff times its top views against the layout"
 	@echo "make check-partition-views times the partition's flow views against its layout"
-	@echo "make handoff-eco and check-handoff-eco do the same for the release 1.2 top in $(ECO)"
+	@echo "make handoff-eco and check-handoff-eco do what make handoff and check-handoff do, for the release 1.2 top in $(ECO)"
 	@echo "make eco lays out the release 1.2 top as an ECO of the release 1.1 top; make signoff-eco signs it off and runs its checks"
 	@echo "make check-boundary-paths sets the top's view slack beside flat slack across the partition pins"
