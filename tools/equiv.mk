@@ -12,6 +12,11 @@ EQUIV_THREADS  := 4
 EQUIV_BUDGET_S ?= 2400
 
 # ---------------------------------------------------------------- settings by level
+# A pseudo-level such as downlink_synth_eco names its module in LEVEL_TOP and
+# its layout's folder in LEVEL_LAYOUT.
+equiv_top    = $(or $($(1)_TOP),$(1))
+equiv_layout = $(or $($(1)_LAYOUT),$(BUILD)/$(1))
+
 beam_pair_EQUIV_CLOCKS      := clk
 beam_pair_EQUIV_RESETS      := rst_n
 beam_pair_EQUIV_X           := free
@@ -28,6 +33,12 @@ downlink_synth_EQUIV_X      := dont_care
 # because the partition's own proof shows that nothing but its scan flops
 # reads it while scan_en is low.
 downlink_synth_EQUIV_CUT    := beam_pair.scan_in
+
+# The release 1.2 top is proved like the release 1.1 top.
+downlink_synth_eco_EQUIV_CLOCKS := $(downlink_synth_EQUIV_CLOCKS)
+downlink_synth_eco_EQUIV_RESETS := $(downlink_synth_EQUIV_RESETS)
+downlink_synth_eco_EQUIV_X      := $(downlink_synth_EQUIV_X)
+downlink_synth_eco_EQUIV_CUT    := $(downlink_synth_EQUIV_CUT)
 
 # The reset is held for its specified minimum of 16 core clock cycles.
 EQUIV_HELD          := scan_en test_mode
@@ -47,7 +58,7 @@ EQUIV_CELLS    = $(EQUIV_LIBS) $(realpath $($(1)_LIBS))
 # ---------------------------------------------------------------- last netlist
 # final.v is written without fill and taps. Before the final stage has run,
 # the placed database is written out the same way.
-EQUIV_NETLIST = $(firstword $(wildcard $(BUILD)/$(1)/final.v) $(BUILD)/$(1)/place.v)
+EQUIV_NETLIST = $(firstword $(wildcard $(call equiv_layout,$(1))/final.v) $(call equiv_layout,$(1))/place.v)
 
 $(BUILD)/%/place.v: $(BUILD)/%/place.def flow/common/write_netlist.tcl
 	$(LAYOUT_ENV) STAGE=place laypnr -exit flow/common/write_netlist.tcl > $(BUILD)/$*/place_netlist.log 2>&1 \
@@ -56,7 +67,7 @@ $(BUILD)/%/place.v: $(BUILD)/%/place.def flow/common/write_netlist.tcl
 # ---------------------------------------------------------------- reference
 $(EQUIV_ROOT)/%/rtl/reference.v: $$($$*_RTL) tools/equiv.mk
 	mkdir -p $(@D)
-	gatesyn ref --top $* $(addprefix --lib ,$(call EQUIV_CELLS,$*)) $(addprefix --blackbox ,$($*_BLACKBOXES)) \
+	gatesyn ref --top $(call equiv_top,$*) $(addprefix --lib ,$(call EQUIV_CELLS,$*)) $(addprefix --blackbox ,$($*_BLACKBOXES)) \
 	  $(addprefix --remove-port ,$(EQUIV_REMOVE)) --threads $(EQUIV_THREADS) \
 	  -o $@ --findings $(@D)/reference.findings $($*_RTL) > $(@D)/reference.log 2>&1 \
 	  || { tail -20 $(@D)/reference.log; rm -f $@; exit 1; }
@@ -70,11 +81,11 @@ $(EQUIV_ROOT)/%/inputs/reference.v: $(EQUIV_ROOT)/%/rtl/reference.v scripts/cut_
 # guide the search from the RTL to the netlist. Without them the search found
 # no answer at either level. The stages are not believed, so a rerun whose
 # netlist is not the flow's only guides less well.
-EQUIV_SYNTH_ENV = SYNTH_TOP=$* SYNTH_OUT=$(EQUIV_ROOT)/$*/synth PLATFORM_DIR=$(PLATFORM_DIR) \
+EQUIV_SYNTH_ENV = SYNTH_TOP=$(call equiv_top,$*) SYNTH_OUT=$(EQUIV_ROOT)/$*/synth PLATFORM_DIR=$(PLATFORM_DIR) \
                   SYNTH_THREADS=$(EQUIV_THREADS) SYNTH_RTL="$($*_RTL)" SYNTH_BLACKBOXES="$($*_BLACKBOXES)" \
                   SYNTH_SDC=$(call SDC_FUNC,$*) SYNTH_SDC_DIRS="$(SIGNOFF_HOME)" SYNTH_MACRO_LIBS="$($*_LIBS)" \
                   SYNTH_MACRO_LEFS="$($*_LEFS)" SYNTH_VT="$(SYNTH_VT)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
-                  SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
+                  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_LIKE="$($*_LIKE)"
 
 # The stages are cut like the reference, or the search leaves them out.
 $(EQUIV_ROOT)/%/inputs/stages/hints.lec: $$($$*_RTL) $$(call SDC_FUNC,$$*) $(SYNTH_SCRIPT) tools/equiv_stages.tcl \
@@ -93,7 +104,7 @@ $(EQUIV_ROOT)/%/inputs/stages/hints.lec: $$($$*_RTL) $$(call SDC_FUNC,$$*) $(SYN
 # ---------------------------------------------------------------- netlist
 $(EQUIV_ROOT)/%/inputs/netlist.v: $$(call EQUIV_NETLIST,$$*) scripts/cut_netlist.py
 	mkdir -p $(@D)
-	python3 scripts/cut_netlist.py $< -o $@ $(addprefix --port $*.,$(EQUIV_REMOVE)) $(addprefix --pin ,$($*_EQUIV_CUT))
+	python3 scripts/cut_netlist.py $< -o $@ $(addprefix --port $(call equiv_top,$*).,$(EQUIV_REMOVE)) $(addprefix --pin ,$($*_EQUIV_CUT))
 	echo $< > $(@D)/netlist.source
 
 # ---------------------------------------------------------------- job
@@ -105,8 +116,8 @@ $(EQUIV_ROOT)/%/job.yaml: $(EQUIV_ROOT)/%/inputs/reference.v tools/equiv.mk
 	@{ echo "input_paths:"; \
 	   echo "  - 'inputs/reference.v'"; \
 	   echo "  - 'inputs/netlist.v'"; \
-	   echo "verilog_design1_top: '$*'"; \
-	   echo "verilog_design2_top: '$*'"; \
+	   echo "verilog_design1_top: '$(call equiv_top,$*)'"; \
+	   echo "verilog_design2_top: '$(call equiv_top,$*)'"; \
 	   echo "liberty_files: [$(call equiv_quoted,$(call EQUIV_CELLS,$*))]"; \
 	   echo "mode: replace"; \
 	   echo "golden_x: $($*_EQUIV_X)"; \
