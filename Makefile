@@ -267,6 +267,8 @@ downlink_synth_eco_BLACKBOXES := $(downlink_synth_BLACKBOXES)
 downlink_synth_eco_LIBS       := $(downlink_synth_LIBS)
 downlink_synth_eco_LEFS       := $(downlink_synth_LEFS)
 downlink_synth_eco_LIKE       := $(BUILD)/synth/downlink_synth/choices.txt
+# Its layout, which the project's own equivalence proof (make equiv) reads.
+downlink_synth_eco_LAYOUT     := $(ECO_TOP)
 
 # The operators are built as in the release 1.1 synthesis, whose report of
 # them comes with its netlist, so that the equivalence check can pair the
