@@ -402,7 +402,8 @@ own-checks:
 # Every level of release 1.1 from its sources to GDS, then the sign-off
 # command on each level, the partition first, and the project's own checks,
 # the partition views check among them, so that no run signs the top off on
-# partition views that disagree with the partition's layout; then the
+# partition views that disagree with the partition's layout, and the own
+# equivalence proof of each level (make equiv); then the
 # release 1.2 top, an ECO of the release 1.1 top, with its sign-off and the
 # same checks. The top is laid out while the partition's sign-off runs, and
 # the release 1.1 checks run while the release 1.2 top is laid out and
@@ -424,6 +425,8 @@ signoff:
 	{ failed=0; $(MAKE) --no-print-directory own-checks || failed=1; \
 	  $(MAKE) --no-print-directory check-partition-views || failed=1; \
 	  $(MAKE) --no-print-directory check-boundary-paths || failed=1; \
+	  $(MAKE) --no-print-directory equiv LEVEL=beam_pair || failed=1; \
+	  $(MAKE) --no-print-directory equiv LEVEL=downlink_synth || failed=1; \
 	  exit $$failed; } > $(BUILD)/logs/signoff_checks.log 2>&1 & checks=$$!; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	wait $$checks || status=1; cat $(BUILD)/logs/signoff_checks.log; \
@@ -462,6 +465,7 @@ eco-checks: eco-links
 	$(MAKE) --no-print-directory check-boundary-paths BUILD=$(ECO) || status=1; \
 	$(MAKE) --no-print-directory eco-bench-frozen || status=1; \
 	$(MAKE) --no-print-directory eco-mutants || status=1; \
+	$(MAKE) --no-print-directory equiv LEVEL=downlink_synth_eco || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- rule reports
