@@ -36,3 +36,22 @@ downlink_synth,setup_slack_ns,0.004999
 downlink_synth,synth_cells,33845
 downlink_synth,timed_endpoints,45102
 downlink_synth,wire_length_um,446657
+downlink_synth_eco,bench_active_streams,768
+downlink_synth_eco,bench_busy_from_ns,2497.6
+downlink_synth_eco,bench_busy_to_ns,8096
+downlink_synth_eco,bench_dac_cycles_per_sample,4
+downlink_synth_eco,bench_start_latency_cycles,75
+downlink_synth_eco,bench_start_latency_spread_cycles,0
+downlink_synth_eco,cell_area_um2,7648.36
+downlink_synth_eco,core_area_um2,171531
+downlink_synth_eco,die_area_um2,175356
+downlink_synth_eco,excepted_endpoints,1285
+downlink_synth_eco,exceptions,17
+downlink_synth_eco,hold_slack_ns,0.009471
+downlink_synth_eco,max_delays_ns,10.714
+downlink_synth_eco,period_ns,0.714
+downlink_synth_eco,power_mw,1004.04
+downlink_synth_eco,setup_slack_ns,0.008271
+downlink_synth_eco,synth_cells,33762
+downlink_synth_eco,timed_endpoints,45128
+downlink_synth_eco,wire_length_um,452976
