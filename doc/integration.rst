@@ -333,11 +333,11 @@ The items below were not checked, or rest on estimates.
 11 Release 1.2
 ==============
 
-Release 1.2 is not signed off yet: in run ``release_03`` its top passed
-every check of the sign-off command at the release bars but the record
-check, which found no committed record of its figures. Release 1.2 adds
-``CTRL.IQ_SWAP`` and ``CTRL.Q_NEGATE`` (Interface Specification, section
-3.1). Both reset to 0, which gives the sample order
+Release 1.2 is signed off: in run ``release_04``, from a clean checkout of
+``4cb18c3``, the sign-off command passed the release 1.2 top at the release
+bars (SIGNOFF PASS, 31 checks), after the partition and the release 1.1
+top. Release 1.2 adds ``CTRL.IQ_SWAP`` and ``CTRL.Q_NEGATE`` (Interface
+Specification, section 3.1). Both reset to 0, which gives the sample order
 and sign of release 1.1, so software that never writes them sees no change.
 The block is an ECO of the routed release 1.1 top. Its ports, pins, pin
 order and outline are those of release 1.1, which the sign-off command's
@@ -346,8 +346,10 @@ abstract ``lef/downlink_synth.lef`` is equal, byte for byte, to that of
 release 1.1. The partition is release 1.1's.
 
 The hand-off files of the two releases compare as follows (``make
-handoff`` of release 1.1 and ``make handoff-eco`` of release 1.2, run
-``eco_01``, on layouts equal to those of run ``release_03``).
+handoff`` of release 1.1 and ``make handoff-eco`` of release 1.2, in run
+``eco_01``; the release 1.2 hand-off was built again in run ``release_04``
+on equal layouts, and ``make check-handoff-eco`` passed there with 0 of 670
+ports beyond tolerance).
 
 ==================================================  ===============  ==========================================
 Files                                               Release 1.2      Why

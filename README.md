@@ -20,7 +20,7 @@ named by commit.
 
 | Release | Commit | Run behind its figures | Verdict |
 |---|---|---|---|
-| 1.2 | not released | `release_03`: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `fda1349`, which signs off release 1.1 again and then the release 1.2 top | release 1.1 SIGNOFF PASS at both levels again; release 1.2 top SIGNOFF FAIL, 30 of 31 checks passed, `record` failed for want of a committed record (listed in `signoff/pending`) |
+| 1.2 | `4cb18c3` | `release_04`: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `4cb18c3`, which signs off release 1.1 again and then the release 1.2 top, then `make handoff-eco` and `make check-handoff-eco` | SIGNOFF PASS at the release bars for the partition, the release 1.1 top and the release 1.2 top; every own check, the partition views check, the boundary path check and the equivalence proofs passed on both tops; the release 1.2 hand-off views passed (0 of 670) |
 | 1.1 | `de89007` | `release_02`: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `0ace1d0`, then the hand-off and its checks; `de89007` changes only the top views' correction of the hand-off, and the hand-off ran again there | SIGNOFF PASS at both levels at the release bars; every own check, the partition views check and the boundary path check passed; the top's hand-off views passed at `de89007` (they failed at `0ace1d0`, 16 of 670) |
 | 1.0 | `907f30a` | `release_01`: the same from a clean checkout of `1f36a51`, whose layouts `907f30a` keeps | SIGNOFF PASS at both levels at the release bars; the partition views check failed (178 of 596), listed |
 
@@ -75,36 +75,35 @@ merged GDS in `build/eco/downlink_synth`:
   partition is release 1.1's; `make signoff-eco` alone does the second half
   on a built release 1.1.
 
-Release 1.2 is not signed off. Its release run `release_03` passed every
-check of the release 1.2 top at the release bars but one: `record` failed,
-because `runs/signoff.csv` holds no committed record of
-`downlink_synth_eco` (the first record, written by `eco_01`, was not kept,
-since its power figure left out the partitions). The miss is listed in
-`signoff/pending`, and the next work is a whole run with `--record` and
-then `make signoff-eco SIGNOFF_FLAGS=--release`. In the same run release
-1.1 passed again at both levels, on layouts equal to `release_02`'s.
+Release 1.2 is signed off at `4cb18c3`. Its release run `release_04`, from
+a clean checkout with an empty build folder, signed off the partition and
+the release 1.1 top again (on layouts equal, byte for byte, to
+`release_02`'s) and then the release 1.2 top, all three with SIGNOFF PASS
+at the release bars and nothing open in `signoff/pending`. The release 1.2
+top's record is that of `eco_02`, a whole sign-off with `--record` in the
+build folder of the earlier release run `release_03`, whose only miss was
+that record.
 
-The figures of the release 1.2 top come from `release_03` and, where that
-run did not reach them, from `eco_01`, the ECO and its sign-off in the main
-build folder at `70c1a07`; both ran on the same layouts, whose DEFs are
-equal byte for byte:
+The figures of the release 1.2 top come from `release_04`, beside release
+1.1's from the same run:
 
-| Figure | Release 1.1 (`release_02`) | Release 1.2 (`release_03`) |
+| Figure | Release 1.1 (`release_04`) | Release 1.2 (`release_04`) |
 |---|---|---|
 | Cells added, removed, resized, moved | | 312, 65, 0, 0 (goals: at most 400 added, none moved) |
 | Nets rerouted | | 581 (goal: at most 650) |
 | Setup, func SS, sign-off | +8.5 ps | +8.3 ps |
 | Hold, func FF, sign-off | +9.5 ps | +9.5 ps |
 | Flat timing, func SS setup (own check) | +1.6 ps | +1.7 ps, same IFFT path |
-| Top slack through the views against flat timing | within 4.2 ps, 176 paths | within 4.21 ps, 176 paths |
+| Top slack through the views against flat timing | within 4.22 ps, 176 paths | within 4.21 ps, 176 paths |
 | Clock insertion at SS; top clock at the partition pins | 420.5 ps; 224.0 ps | 422.1 ps; 224.0 ps |
 | Scan chains | 8 at the top, 86,217 flops on the chains of both levels | 8, 86,223 (chain 6 +4, chain 7 +2) |
 | Cell area of the top | 7,620.5 um2 | 7,648.4 um2 |
-| Sign-off of the top at the release bars | SIGNOFF PASS, 30 checks | SIGNOFF FAIL: 30 of 31 passed, `record` failed |
+| Power with the partitions; static IR drop | 1,004.0 mW; 1.15 % | 1,004.0 mW; 1.15 % |
+| Sign-off of the top at the release bars | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 
 The release 1.2 hand-off (`make handoff-eco`, `make check-handoff-eco`,
-0 of 670 ports beyond tolerance) comes from `eco_01`. Power with the
-partitions is 1,004.0 mW in `release_03`, as for release 1.1.
+0 of 670 ports beyond tolerance at SS and FF) comes from `release_04`; its
+abstract is equal, byte for byte, to release 1.1's.
 
 ![Release 1.2 ECO: cells added in red, removed in blue](doc/images/eco_cells.png)
 
@@ -125,10 +124,15 @@ items of release 1.1 below, which hold for the release 1.2 top too:
   `test_mode` and `rst_n` from their ports, where the repair put 18 of the
   ECO's 118 repeaters. Cutting the cones also at cells that
   the layout has under the same name would save those; it was not tried.
-- The project's own equivalence proof (`make equiv`) runs on the release
-  1.1 levels only; the release 1.2 top rests on the sign-off command's
-  `equiv` check against the changed top's synthesized netlist and its `rtl`
-  check against the patched RTL.
+- The project's own equivalence proof of the release 1.2 top (`make equiv
+  LEVEL=downlink_synth_eco`, in `make eco-checks`) proves the ECO's final
+  netlist against the patched RTL (`release_04`); against the frozen RTL it
+  fails, with `apb_prdata[1]`, the read-back of `CTRL.IQ_SWAP`, differing
+  (main build folder, at `3cf25ed`). CI does not run it.
+- `flow/downlink_synth/eco.tcl` repeats the route stage's list of clock
+  trunk nets and the final stage's fill and save lines, so a change to
+  either stage has to be made twice; a shared procedure would change the
+  release 1.1 stage scripts, and was left for a later release.
 
 ## Release 1.1
 
@@ -206,6 +210,13 @@ What is not signed off, or is a listed miss:
 
 The figures below come from these runs, each with a record in `runs/`:
 
+- `release_04`: `make signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout of `4cb18c3`, release 1.1 again and then the release 1.2 top,
+  and the release 1.2 hand-off and its check; its release 1.1 verdicts and
+  checks repeat those of `release_02` on layouts equal to them
+- `eco_02`: the whole sign-off of the release 1.2 top with `--record` in
+  `release_03`'s build folder, at `fda1349`
+- `ci_08`: `.ci/run` on a fresh clone of `4cb18c3`, with an empty `HOME`
 - `release_03`: `make signoff SIGNOFF_FLAGS=--release` from a clean
   checkout of `fda1349`, release 1.1 again and then the release 1.2 top;
   its release 1.1 verdicts and checks repeat those of `release_02` on
@@ -274,7 +285,7 @@ byte for byte, to that of `release_02`).
 | Partition utilization | 63% | 61.4% | `release_02` | met |
 | Scan shift through every chain | pattern out unchanged or inverted | 4 partition and 8 top chains, 86,217 flops | `release_02` | met |
 | Equivalence, final netlist to RTL | proved | proved at both levels | `release_02` | met |
-| CI | green, about 30 minutes | 26 passed, 0 failed, 30 minutes beside other runs, with the release 1.2 bench and ECO | `ci_07` | met |
+| CI | green, about 30 minutes | 26 passed, 0 failed, 35 minutes beside the release run (30 minutes in `ci_07` beside other runs), with the release 1.2 bench and ECO | `ci_08` | met, 5 minutes over on a loaded machine |
 
 What is closed: the specification, the reference model, the RTL of both
 levels at full size with `LANES = 4` (768 streams, 90 SRAM macros), the
@@ -285,8 +296,7 @@ clock trunk layers), flat timing, the placed top's timing, the equivalence
 of both final netlists to the RTL, the partition's timing views against its
 layout, the top's slack across the partition pins against flat timing, and
 the hand-off folder with its views checked against the layouts.
-For release 1.1 `signoff/pending` was empty; it now lists the one miss of
-release 1.2, the record of `downlink_synth_eco`.
+`signoff/pending` is empty, for release 1.1 and for release 1.2.
 
 ## Hand-off
 
@@ -340,9 +350,10 @@ review or a failing test.
 and writes its views; `make final LEVEL=downlink_synth` then builds the top.
 `make signoff` rebuilds both levels and runs the sign-off command on each,
 then the project's own checks (`make own-checks`, which also writes the
-clock-tree layer and reserved-track reports to `build/reports/`) and `make
-check-partition-views`; `make signoff SIGNOFF_FLAGS=--release` runs both
-at the release bars, as the releases did. Then `make handoff` builds the
+clock-tree layer and reserved-track reports to `build/reports/`), `make
+check-partition-views`, `make check-boundary-paths` and `make equiv` at
+each level; `make signoff SIGNOFF_FLAGS=--release` runs the sign-off at
+the release bars, as the releases did. Then `make handoff` builds the
 hand-off folder, `make check-handoff` and `make check-partition-views`
 check its views, and `make check-boundary-paths` compares the top's slack
 with flat timing across the partition pins (section Hand-off). `make bench` runs the testbench, `make equiv LEVEL=...` the
@@ -351,7 +362,8 @@ behind each step is listed in Tools, section 2, in `tools/`. Each level's
 layout runs at a fixed thread count, set in the `Makefile`, because a
 layout repeats exactly only at the count that built it. On this machine
 (15 cores, 47 GB) the release's `make signoff` took 109 minutes from an
-empty build folder (`release_02`).
+empty build folder for release 1.1 alone (`release_02`), and 162 minutes
+with the release 1.2 top and its checks (`release_04`).
 
 Release 1.2: `make eco` lays out the changed top as an ECO of the built
 release 1.1 top in `build/eco/downlink_synth`, `make signoff-eco` signs it
@@ -359,7 +371,9 @@ off and runs the same checks on it in `build/eco`, `make handoff-eco` and
 `make check-handoff-eco` build and check its hand-off in
 `build/eco/handoff`, and `make eco-bench`, `make eco-bench-frozen` and
 `make eco-mutants` run the bench of the change (Verification Plan, section
-5). `make signoff` ends with `make signoff-eco`.
+5), and `make equiv LEVEL=downlink_synth_eco` proves the ECO's final
+netlist against the patched RTL. `make signoff` ends with `make
+signoff-eco`.
 
 The project needs the installed `signoff` command, which is its sign-off:
 `signoff run signoff/beam_pair.toml`, then `signoff run
