@@ -12,8 +12,9 @@ EQUIV_THREADS  := 4
 EQUIV_BUDGET_S ?= 2400
 
 # ---------------------------------------------------------------- settings by level
-# A pseudo-level such as downlink_synth_eco names its module in LEVEL_TOP and
-# its layout's folder in LEVEL_LAYOUT.
+# A pseudo-level such as downlink_synth_eco names its module in LEVEL_TOP,
+# its layout's folder in LEVEL_LAYOUT and the synthesis whose operator
+# choices its own follows in LEVEL_LIKE.
 equiv_top    = $(or $($(1)_TOP),$(1))
 equiv_layout = $(or $($(1)_LAYOUT),$(BUILD)/$(1))
 
@@ -88,7 +89,7 @@ EQUIV_SYNTH_ENV = SYNTH_TOP=$(call equiv_top,$*) SYNTH_OUT=$(EQUIV_ROOT)/$*/synt
                   SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_LIKE="$($*_LIKE)"
 
 # The stages are cut like the reference, or the search leaves them out.
-$(EQUIV_ROOT)/%/inputs/stages/hints.lec: $$($$*_RTL) $$(call SDC_FUNC,$$*) $(SYNTH_SCRIPT) tools/equiv_stages.tcl \
+$(EQUIV_ROOT)/%/inputs/stages/hints.lec: $$($$*_RTL) $$($$*_LIKE) $$(call SDC_FUNC,$$*) $(SYNTH_SCRIPT) tools/equiv_stages.tcl \
                                           tools/equiv.mk scripts/cut_netlist.py
 	rm -rf $(@D) $(EQUIV_ROOT)/$*/synth
 	mkdir -p $(EQUIV_ROOT)/$*/synth
