@@ -373,7 +373,8 @@ off and runs the same checks on it in `build/eco`, `make handoff-eco` and
 `make eco-mutants` run the bench of the change (Verification Plan, section
 5), and `make equiv LEVEL=downlink_synth_eco` proves the ECO's final
 netlist against the patched RTL. `make signoff` ends with `make
-signoff-eco`.
+signoff-eco`. `make -n signoff` and `make -n signoff-eco` are no dry runs:
+their recipes call make, so make runs them whole, sign-off included.
 
 The project needs the installed `signoff` command, which is its sign-off:
 `signoff run signoff/beam_pair.toml`, then `signoff run
