@@ -15,7 +15,6 @@ EQUIV_BUDGET_S ?= 2400
 # A pseudo-level such as downlink_synth_eco names its module in LEVEL_TOP,
 # its layout's folder in LEVEL_LAYOUT and the synthesis whose operator
 # choices its own follows in LEVEL_LIKE.
-equiv_top    = $(or $($(1)_TOP),$(1))
 equiv_layout = $(or $($(1)_LAYOUT),$(BUILD)/$(1))
 
 beam_pair_EQUIV_CLOCKS      := clk
@@ -68,7 +67,7 @@ $(BUILD)/%/place.v: $(BUILD)/%/place.def flow/common/write_netlist.tcl
 # ---------------------------------------------------------------- reference
 $(EQUIV_ROOT)/%/rtl/reference.v: $$($$*_RTL) tools/equiv.mk
 	mkdir -p $(@D)
-	gatesyn ref --top $(call equiv_top,$*) $(addprefix --lib ,$(call EQUIV_CELLS,$*)) $(addprefix --blackbox ,$($*_BLACKBOXES)) \
+	gatesyn ref --top $(call level_top,$*) $(addprefix --lib ,$(call EQUIV_CELLS,$*)) $(addprefix --blackbox ,$($*_BLACKBOXES)) \
 	  $(addprefix --remove-port ,$(EQUIV_REMOVE)) --threads $(EQUIV_THREADS) \
 	  -o $@ --findings $(@D)/reference.findings $($*_RTL) > $(@D)/reference.log 2>&1 \
 	  || { tail -20 $(@D)/reference.log; rm -f $@; exit 1; }
@@ -82,11 +81,7 @@ $(EQUIV_ROOT)/%/inputs/reference.v: $(EQUIV_ROOT)/%/rtl/reference.v scripts/cut_
 # guide the search from the RTL to the netlist. Without them the search found
 # no answer at either level. The stages are not believed, so a rerun whose
 # netlist is not the flow's only guides less well.
-EQUIV_SYNTH_ENV = SYNTH_TOP=$(call equiv_top,$*) SYNTH_OUT=$(EQUIV_ROOT)/$*/synth PLATFORM_DIR=$(PLATFORM_DIR) \
-                  SYNTH_THREADS=$(EQUIV_THREADS) SYNTH_RTL="$($*_RTL)" SYNTH_BLACKBOXES="$($*_BLACKBOXES)" \
-                  SYNTH_SDC=$(call SDC_FUNC,$*) SYNTH_SDC_DIRS="$(SIGNOFF_HOME)" SYNTH_MACRO_LIBS="$($*_LIBS)" \
-                  SYNTH_MACRO_LEFS="$($*_LEFS)" SYNTH_VT="$(SYNTH_VT)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
-                  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_LIKE="$($*_LIKE)"
+EQUIV_SYNTH_ENV = $(call synth_env,$*,$(EQUIV_ROOT)/$*/synth,$(EQUIV_THREADS))
 
 # The stages are cut like the reference, or the search leaves them out.
 $(EQUIV_ROOT)/%/inputs/stages/hints.lec: $$($$*_RTL) $$($$*_LIKE) $$(call SDC_FUNC,$$*) $(SYNTH_SCRIPT) tools/equiv_stages.tcl \
@@ -105,7 +100,7 @@ $(EQUIV_ROOT)/%/inputs/stages/hints.lec: $$($$*_RTL) $$($$*_LIKE) $$(call SDC_FU
 # ---------------------------------------------------------------- netlist
 $(EQUIV_ROOT)/%/inputs/netlist.v: $$(call EQUIV_NETLIST,$$*) scripts/cut_netlist.py
 	mkdir -p $(@D)
-	python3 scripts/cut_netlist.py $< -o $@ $(addprefix --port $(call equiv_top,$*).,$(EQUIV_REMOVE)) $(addprefix --pin ,$($*_EQUIV_CUT))
+	python3 scripts/cut_netlist.py $< -o $@ $(addprefix --port $(call level_top,$*).,$(EQUIV_REMOVE)) $(addprefix --pin ,$($*_EQUIV_CUT))
 	echo $< > $(@D)/netlist.source
 
 # ---------------------------------------------------------------- job
@@ -117,8 +112,8 @@ $(EQUIV_ROOT)/%/job.yaml: $(EQUIV_ROOT)/%/inputs/reference.v tools/equiv.mk
 	@{ echo "input_paths:"; \
 	   echo "  - 'inputs/reference.v'"; \
 	   echo "  - 'inputs/netlist.v'"; \
-	   echo "verilog_design1_top: '$(call equiv_top,$*)'"; \
-	   echo "verilog_design2_top: '$(call equiv_top,$*)'"; \
+	   echo "verilog_design1_top: '$(call level_top,$*)'"; \
+	   echo "verilog_design2_top: '$(call level_top,$*)'"; \
 	   echo "liberty_files: [$(call equiv_quoted,$(call EQUIV_CELLS,$*))]"; \
 	   echo "mode: replace"; \
 	   echo "golden_x: $($*_EQUIV_X)"; \

@@ -12,12 +12,17 @@ LAYOUT_ENV = LEVEL=$* RESULTS=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$
              NETLIST=$(BUILD)/synth/$*/netlist.v SDC=$(call SDC_FUNC,$*) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 # ---------------------------------------------------------------- synthesis
+# The synthesis script's settings for level $(1), written to folder $(2) with
+# $(3) threads; the equivalence proof's stage run takes the same.
+level_top = $(or $($(1)_TOP),$(1))
+synth_env = SYNTH_TOP=$(call level_top,$(1)) SYNTH_OUT=$(2) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(3) \
+            SYNTH_RTL="$($(1)_RTL)" SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_SDC=$(call SDC_FUNC,$(1)) \
+            SYNTH_SDC_DIRS="$(SIGNOFF_HOME)" SYNTH_MACRO_LIBS="$($(1)_LIBS)" SYNTH_MACRO_LEFS="$($(1)_LEFS)" \
+            SYNTH_VT="$(SYNTH_VT)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_LIKE="$($(1)_LIKE)"
+
 $(BUILD)/synth/%/netlist.v: $(BUILD)/synth/%/inputs.sha
 	rm -f $(@D)/synth.time
-	SYNTH_TOP=$(or $($*_TOP),$*) SYNTH_OUT=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_RTL="$($*_RTL)" SYNTH_BLACKBOXES="$($*_BLACKBOXES)" SYNTH_SDC=$(call SDC_FUNC,$*) \
-	SYNTH_SDC_DIRS="$(SIGNOFF_HOME)" SYNTH_MACRO_LIBS="$($*_LIBS)" SYNTH_MACRO_LEFS="$($*_LEFS)" \
-	SYNTH_VT="$(SYNTH_VT)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_LIKE="$($*_LIKE)" \
+	$(call synth_env,$*,$(@D),$(SYNTH_THREADS)) \
 	  $(TIMED) $(@D)/synth.time gatesyn $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-6]|PROOF-001" $(@D)/synth.log || true
