@@ -128,7 +128,7 @@ items of release 1.1 below, which hold for the release 1.2 top too:
   LEVEL=downlink_synth_eco`, in `make eco-checks`) proves the ECO's final
   netlist against the patched RTL (`release_04`); against the frozen RTL it
   fails, with `apb_prdata[1]`, the read-back of `CTRL.IQ_SWAP`, differing
-  (main build folder, at `3cf25ed`). CI does not run it.
+  (main build folder, with the files of `56117c1`). CI does not run it.
 - `flow/downlink_synth/eco.tcl` repeats the route stage's list of clock
   trunk nets and the final stage's fill and save lines, so a change to
   either stage has to be made twice; a shared procedure would change the
