@@ -66,3 +66,4 @@ ci_08,2026-12-27,both,CI 26 passed 0 failed (2101 s; beside the release run rele
 release_04,2026-12-27,both,make signoff --release: partition SIGNOFF PASS; top 1.1 SIGNOFF PASS; top 1.2 SIGNOFF PASS; release 1.1 and 1.2 checks PASS; check-handoff-eco PASS,8.3,0.0,9.5,0,0,7648.4,4cb18c3
 ci_09,2026-12-27,both,CI 25 passed 1 failed (1417 s; function_beam_pair refused its --out folder: a stopped earlier CI run's bench compile had written into it),,,,,,,867a9c9
 ci_10,2026-12-27,both,CI 26 passed 0 failed (1414 s),,,,,,,67cac34
+ci_11,2026-12-27,both,CI 26 passed 0 failed (1496 s),,,,,,,9fcd3a5

@@ -216,6 +216,7 @@ The figures below come from these runs, each with a record in `runs/`:
   checks repeat those of `release_02` on layouts equal to them
 - `eco_02`: the whole sign-off of the release 1.2 top with `--record` in
   `release_03`'s build folder, at `fda1349`
+- `ci_11`: `.ci/run` on a fresh clone of `9fcd3a5`, with an empty `HOME`
 - `ci_10`: `.ci/run` on a fresh clone of `67cac34`, with an empty `HOME`
   (`ci_09` on `867a9c9` failed one step, whose output folder a stopped
   earlier CI run had written into; `ci_08` passed on `4cb18c3`)
@@ -288,7 +289,7 @@ byte for byte, to that of `release_02`).
 | Partition utilization | 63% | 61.4% | `release_02` | met |
 | Scan shift through every chain | pattern out unchanged or inverted | 4 partition and 8 top chains, 86,217 flops | `release_02` | met |
 | Equivalence, final netlist to RTL | proved | proved at both levels | `release_02` | met |
-| CI | green, about 30 minutes | 26 passed, 0 failed, 24 minutes on an idle machine, with the release 1.2 bench and ECO (35 minutes beside the release run in `ci_08`) | `ci_10` | met |
+| CI | green, about 30 minutes | 26 passed, 0 failed, 25 minutes on an idle machine, with the release 1.2 bench and ECO (35 minutes beside the release run in `ci_08`) | `ci_11` | met |
 
 What is closed: the specification, the reference model, the RTL of both
 levels at full size with `LANES = 4` (768 streams, 90 SRAM macros), the
