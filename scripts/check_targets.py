@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_targets.py : targets on the final layouts of both levels
+# check_targets.py : targets on the layouts of both levels
 # ============================================================================
 """Targets of both levels that sign-off does not measure."""
 
@@ -9,6 +9,9 @@ import os
 import re
 import subprocess
 import sys
+
+from check_clock_layers import PADDED_PIN_COUNT, lef_masters as lef_pin_counts
+from check_floorplan import ROOT, level_settings, tcl_list
 
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -45,8 +48,11 @@ def lef_masters(paths):
     return masters, sites
 
 
-def read_layout(path, masters, sites):
-    """Cell counts by threshold voltage, areas and core of a DEF."""
+def read_layout(path, masters, sites, pins=None):
+    """Cell counts by threshold voltage, areas and core of a DEF.
+
+    With pins ({master: (class, signal pin count)}) the placement padding is
+    added up too, two row sites for every padded core cell."""
     with open(path) as handle:
         text = handle.read()
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -54,7 +60,7 @@ def read_layout(path, masters, sites):
     if not section:
         raise ValueError(f"no COMPONENTS in {path}")
     layout = {"cells": 0, "slvt": 0, "lvt": 0, "rvt": 0, "cell_area": 0.0, "macro_area": 0.0,
-              "tap_area": 0.0, "blocks": {}}
+              "tap_area": 0.0, "block_area": 0.0, "padded": 0, "blocks": {}}
     for instance, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(1), re.M):
         if master not in masters:
             raise ValueError(f"{master} of {instance} is in no LEF given")
@@ -65,6 +71,7 @@ def read_layout(path, masters, sites):
                 layout["macro_area"] += area
             else:
                 layout["blocks"][instance] = master
+                layout["block_area"] += area
             continue
         if PHYSICAL.match(master):
             if master.startswith("TAPCELL"):
@@ -72,23 +79,71 @@ def read_layout(path, masters, sites):
             continue
         layout["cells"] += 1
         layout["cell_area"] += area
+        if pins is not None:
+            kind, signal = pins[master]
+            layout["padded"] += kind == "CORE" and signal >= PADDED_PIN_COUNT
         flavour = master.rsplit("_", 1)[-1]
         layout[{"SL": "slvt", "L": "lvt", "R": "rvt"}.get(flavour, "rvt")] += 1
 
     # The core is the bounding box of the rows.
     x0 = y0 = float("inf")
     x1 = y1 = float("-inf")
+    row_sites = set()
     for site, x, y, count_x, count_y, step_x, step_y in re.findall(
             r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         site_w, site_h = sites[site]
+        row_sites.add(site)
         x, y = float(x) / scale, float(y) / scale
         x0, y0 = min(x0, x), min(y0, y)
         x1 = max(x1, x + int(count_x) * max(float(step_x) / scale, site_w))
         y1 = max(y1, y + int(count_y) * max(float(step_y) / scale, site_h))
     if x1 <= x0:
         raise ValueError(f"no rows in {path}")
+    layout["core"] = (x1 - x0, y1 - y0)
     layout["core_area"] = (x1 - x0) * (y1 - y0)
+    if pins is not None:
+        if len(row_sites) != 1:
+            raise ValueError(f"rows of {len(row_sites)} sites in {path}, padding needs one")
+        site_w, site_h = sites[row_sites.pop()]
+        layout["pad_area"] = 2 * site_w * site_h * layout["padded"]
     return layout
+
+
+# ---------------------------------------------------------------- utilization
+def utilization(layout):
+    """Percent of the core under cells, padding, taps and end cells, memories and blocks."""
+    used = (layout["cell_area"] + layout["pad_area"] + layout["tap_area"] + layout["macro_area"]
+            + layout["block_area"])
+    return 100.0 * used / layout["core_area"]
+
+
+def utilization_bound(outline):
+    """UTILIZATION_BOUND and CORE_UTILIZATION of beam_pair in the given outline."""
+    # The trial file is left out so that a trial cannot move the bound of its outline.
+    os.environ.pop("OUTLINE_TRIAL", None)
+    if outline:
+        # tclsh reading its script from a pipe goes on after a failed source,
+        # so a missing outline file would give the released settings.
+        settings_file = ROOT / "flow" / "beam_pair" / f"outline_{outline}.tcl"
+        if not settings_file.is_file():
+            raise ValueError(f"{settings_file} is missing")
+        os.environ["OUTLINE"] = outline
+    else:
+        os.environ.pop("OUTLINE", None)
+    settings = level_settings("beam_pair")
+    words = tcl_list(settings.get("UTILIZATION_BOUND", ""))
+    if len(words) != 2 or words[0] not in ("max", "min"):
+        raise ValueError(f"UTILIZATION_BOUND is '{settings.get('UTILIZATION_BOUND', '')}', "
+                         "not {max FRACTION} or {min FRACTION}")
+    bound = float(words[1])
+    if not 0.0 < bound <= 1.0:
+        raise ValueError(f"UTILIZATION_BOUND {bound} is not a fraction")
+    return words[0], 100.0 * bound, settings.get("CORE_UTILIZATION", "unset")
+
+
+def area_terms(layout):
+    return (f"cells {layout['cell_area']:,.1f}, padding {layout['pad_area']:,.1f} "
+            f"({layout['padded']:,} cells), taps {layout['tap_area']:,.1f}, macros {layout['macro_area']:,.1f}")
 
 
 # ---------------------------------------------------------------- clock reports
@@ -115,6 +170,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--partition-def", required=True)
     parser.add_argument("--top-def", required=True)
+    parser.add_argument("--partition-floorplan", required=True, help="partition DEF of the floorplan stage")
+    parser.add_argument("--top-floorplan", required=True, help="top DEF of the floorplan stage")
+    parser.add_argument("--outline", default=os.environ.get("OUTLINE") or None,
+                        help="derivative outline whose settings give the utilization bound")
     parser.add_argument("--lef", action="append", default=[], help="technology, cell, macro and partition LEF")
     parser.add_argument("--flat-clock", required=True, help="folder of the flat runs' clock_CORNER.tsv")
     parser.add_argument("--corners", default="SS,TT,FF")
@@ -122,7 +181,6 @@ def main():
     parser.add_argument("--max-insertion-ps", type=float, default=650.0)
     parser.add_argument("--partition-budget-ps", type=float, default=350.0)
     parser.add_argument("--top-budget-ps", type=float, default=250.0)
-    parser.add_argument("--max-utilization-pct", type=float, default=63.0)
     parser.add_argument("--partition-layers", default="M5,M6")
     parser.add_argument("--top-layers", default="M6,M7")
     args = parser.parse_args()
@@ -155,16 +213,46 @@ def main():
         judge.missing("slvt_share", "a final layout is missing or unreadable" + alone)
 
     # ------------------------------------------------------------ utilization
-    if partition:
-        used = partition["cell_area"] + partition["tap_area"] + partition["macro_area"]
-        utilization = 100.0 * used / partition["core_area"]
-        judge.item("partition_utilization", utilization <= args.max_utilization_pct,
-                   f"{utilization:.1f} % of {partition['core_area']:,.0f} um2 against "
-                   f"{args.max_utilization_pct:.0f} % (cells {partition['cell_area']:,.0f}, "
-                   f"taps {partition['tap_area']:,.0f}, macros {partition['macro_area']:,.0f} um2; "
-                   f"one layout for all six)")
+    # The floorplan's measure, on which the outline was sized: the scan swap
+    # and the taps are in the floorplan DEF, and no buffer is yet.
+    pins = lef_pin_counts(args.lef)
+    outline = args.outline or "released"
+    try:
+        sense, bound, target = utilization_bound(args.outline)
+    except (OSError, ValueError, subprocess.CalledProcessError) as error:
+        sense = None
+        detail = getattr(error, "stderr", "") or ""
+        print(f"      {outline} outline settings: {error} {detail.strip()}".rstrip())
+    try:
+        plan = read_layout(args.partition_floorplan, masters, sites, pins)
+    except (OSError, ValueError, KeyError, AttributeError) as error:
+        plan = None
+        print(f"      partition floorplan: {error}")
+    if plan and sense:
+        value = utilization(plan)
+        held = value <= bound if sense == "max" else value >= bound
+        judge.item("partition_utilization", held,
+                   f"{value:.2f} % of {plan['core'][0]:.3f} x {plan['core'][1]:.3f} um against {sense} "
+                   f"{bound:.0f} % ({outline} outline, CORE_UTILIZATION {target}; {area_terms(plan)} um2 "
+                   f"at the floorplan; one layout for all six)")
     else:
-        judge.missing("partition_utilization", f"{args.partition_def}")
+        judge.missing("partition_utilization",
+                      f"{args.partition_floorplan}" if not plan else f"no bound in the {outline} outline's settings")
+
+    try:
+        plan = read_layout(args.top_floorplan, masters, sites, pins)
+        if not plan["blocks"]:
+            raise ValueError(f"no partition block in {args.top_floorplan}")
+    except (OSError, ValueError, KeyError, AttributeError) as error:
+        print(f"      top floorplan: {error}")
+        judge.missing("top_utilization", f"{args.top_floorplan}")
+    else:
+        value = utilization(plan)
+        blocks = len(plan["blocks"])
+        judge.item("top_utilization", True,
+                   f"{value:.2f} % of {plan['core'][0]:.3f} x {plan['core'][1]:.3f} um, reported only "
+                   f"(PASS means measured; {area_terms(plan)}, {blocks} partitions "
+                   f"{plan['block_area']:,.1f} um2 at the floorplan)")
 
     # ------------------------------------------------------------ clock insertion
     # Every figure comes from the flat runs, so that the budget of each level
