@@ -67,3 +67,4 @@ release_04,2026-12-27,both,make signoff --release: partition SIGNOFF PASS; top 1
 ci_09,2026-12-27,both,CI 25 passed 1 failed (1417 s; function_beam_pair refused its --out folder: a stopped earlier CI run's bench compile had written into it),,,,,,,867a9c9
 ci_10,2026-12-27,both,CI 26 passed 0 failed (1414 s),,,,,,,67cac34
 ci_11,2026-12-27,both,CI 26 passed 0 failed (1496 s),,,,,,,9fcd3a5
+targets_02,2026-12-27,both,targets check PASS on the released floorplan (partition 62.75 % against max 63 %; top 89.35 % reported); FAIL with the compact bound on it (min 70 %); PASS on compact trial 3 (77.91 %),,,,,,,1804c3f
