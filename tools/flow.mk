@@ -48,6 +48,13 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.sha
 	$(LAYOUT_ENV) $(TIMED) $(@D)/route.time laypnr -exit flow/common/route.tcl > $(@D)/route.log 2>&1 \
 	  || { tail -20 $(@D)/route.log; exit 1; }
 
+# A trial floorplan's routing stage, up to the repair on global routes
+# (route.global.odb); make trial-route runs it.
+$(BUILD)/%/route.global.odb: $(BUILD)/%/route.sha
+	rm -f $(@D)/route_global.time
+	$(LAYOUT_ENV) ROUTE_UNTIL=global $(TIMED) $(@D)/route_global.time laypnr -exit flow/common/route.tcl \
+	  > $(@D)/route_global.log 2>&1 || { tail -20 $(@D)/route_global.log; exit 1; }
+
 $(BUILD)/%/final.odb: $(BUILD)/%/final.sha
 	rm -f $(@D)/final.time
 	$(LAYOUT_ENV) $(TIMED) $(@D)/final.time laypnr -exit flow/common/final.tcl > $(@D)/final.log 2>&1 \

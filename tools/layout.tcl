@@ -40,6 +40,13 @@ proc check_route_wiring {} {
   return [check_wiring]
 }
 
+# The crowded places of a placed or globally routed design, worst first, in
+# the form of a DRC report; check_routability routes a copy without timing
+# and changes nothing.
+proc report_routability {file} {
+  check_routability -report_file $file
+}
+
 # ---------------------------------------------------------------- extraction
 # extract_parasitics hands nothing to the timer without -for_timing (LPN-0014),
 # and a report after it then times every net without wires.
