@@ -1,4 +1,4 @@
-# downlink_synth: top-level settings shared by release 1.1 and 1.2
+# downlink_synth: top-level settings shared by every release of the top
 
 # Modes
 
@@ -10,14 +10,7 @@ sdc = ["constraints/downlink_synth/func.sdc"]
 name = "shift"
 sdc = ["constraints/downlink_synth/shift.sdc"]
 
-# Hardened partition and memories
-
-[[macro]]
-name = "beam_pair"
-lef = "build/beam_pair/views/abstract.lef"
-gds = "build/beam_pair/final.gds"
-lib = { slow = "build/beam_pair/views/SS.lib", typical = "build/beam_pair/views/TT.lib", fast = "build/beam_pair/views/FF.lib" }
-report = "build/signoff/beam_pair/report.json"
+# Memories (each top configuration names its own hardened partition)
 
 [[macro]]
 name = "fakeregfile_32x46"

@@ -8,3 +8,12 @@ patience = 4
 synth = "build/synth/downlink_synth/netlist.v"
 def = "build/downlink_synth/final.def"
 gds = "build/downlink_synth/final.gds"
+
+# Hardened partition: the release 1.1 partition's layout, views and sign-off
+
+[[macro]]
+name = "beam_pair"
+lef = "build/beam_pair/views/abstract.lef"
+gds = "build/beam_pair/final.gds"
+lib = { slow = "build/beam_pair/views/SS.lib", typical = "build/beam_pair/views/TT.lib", fast = "build/beam_pair/views/FF.lib" }
+report = "build/signoff/beam_pair/report.json"

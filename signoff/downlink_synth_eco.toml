@@ -10,6 +10,15 @@ synth = "build/synth/downlink_synth_eco/netlist.v"
 def = "build/eco/downlink_synth/final.def"
 gds = "build/eco/downlink_synth/final.gds"
 
+# Hardened partition: release 1.2 keeps the release 1.1 partition
+
+[[macro]]
+name = "beam_pair"
+lef = "build/beam_pair/views/abstract.lef"
+gds = "build/beam_pair/final.gds"
+lib = { slow = "build/beam_pair/views/SS.lib", typical = "build/beam_pair/views/TT.lib", fast = "build/beam_pair/views/FF.lib" }
+report = "build/signoff/beam_pair/report.json"
+
 # ECO of the routed release 1.1 top
 
 [frozen]
