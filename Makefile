@@ -4,7 +4,19 @@
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_HOME ?= /opt/signoff
-BUILD        ?= build
+
+# A derivative outline (OUTLINE=compact, release 1.3) builds in a folder of
+# its own, build/OUTLINE, and every layout stage of a level reads the
+# outline's settings, flow/LEVEL/outline_OUTLINE.tcl, after the level's
+# config.tcl. Without OUTLINE the released outline of releases 1.1 and 1.2
+# is built in build/.
+# A trial floorplan (OUTLINE_TRIAL=FILE, make trial-route) changes some of
+# the outline's settings again from FILE in the trial's own build folder.
+OUTLINE       ?=
+OUTLINE_TRIAL ?=
+BUILD         ?= build$(if $(OUTLINE),/$(OUTLINE))
+export OUTLINE OUTLINE_TRIAL
+LEVEL_CONFIG   = flow/$(1)/config.tcl $(if $(OUTLINE),flow/$(1)/outline_$(OUTLINE).tcl) $(OUTLINE_TRIAL)
 THREADS      ?= 4
 
 # A layout repeats exactly only at the thread count that built it, so each
@@ -47,6 +59,14 @@ ECO     := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
 ECO_TOP := $(ECO)/downlink_synth
 
+# The derivative's top is release 1.2's: the top's sources with the patches
+# of eco/dac_iq/, as make eco-src writes them to $(ECO_SRC) in its own build
+# folder. Its partition is the frozen release 1.1 RTL in the new outline.
+ifneq ($(OUTLINE),)
+downlink_synth_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(downlink_synth_RTL))
+$(BUILD)/synth/downlink_synth/inputs.sha: $(ECO_SRC)/applied
+endif
+
 SDC_FUNC  = constraints/$(or $($(1)_TOP),$(1))/func.sdc
 SDC_MODES = $(wildcard constraints/$(1)/*.sdc)
 
@@ -58,10 +78,10 @@ downlink_synth_CLOCK_CHECK := --layers M6,M7 --max-insertion-ps 650 \
 # Scripts that each stage reads, so that a change reruns only its own stage
 FLOW_SETUP     := flow/common/setup.tcl flow/common/rules.tcl
 FLOW_FLOORPLAN  = $(FLOW_SETUP) $(addprefix flow/common/,floorplan.tcl floorplan_helpers.tcl scan.tcl) \
-                  $(addprefix flow/$(1)/,config.tcl floorplan.tcl pins.tcl pdn.tcl)
-FLOW_PLACE      = $(FLOW_SETUP) flow/common/place.tcl flow/$(1)/config.tcl
-FLOW_VIEWS      = $(FLOW_SETUP) flow/common/views.tcl flow/common/launch_table.tcl flow/$(1)/config.tcl
-FLOW_LEVEL      = flow/$(1)/config.tcl flow/$(1)/finish.tcl $(LAYOUT_HOOKS)
+                  $(call LEVEL_CONFIG,$(1)) $(addprefix flow/$(1)/,floorplan.tcl pins.tcl pdn.tcl)
+FLOW_PLACE      = $(FLOW_SETUP) flow/common/place.tcl $(call LEVEL_CONFIG,$(1))
+FLOW_VIEWS      = $(FLOW_SETUP) flow/common/views.tcl flow/common/launch_table.tcl $(call LEVEL_CONFIG,$(1))
+FLOW_LEVEL      = $(call LEVEL_CONFIG,$(1)) flow/$(1)/finish.tcl $(LAYOUT_HOOKS)
 FLOW_CTS        = $(FLOW_SETUP) $(addprefix flow/common/,cts.tcl scenes.tcl scan_chains.tcl clock_nets.tcl) \
                   $(call FLOW_LEVEL,$(1))
 FLOW_ROUTE      = $(FLOW_SETUP) $(addprefix flow/common/,route.tcl scenes.tcl clock_nets.tcl) $(call FLOW_LEVEL,$(1))
@@ -181,13 +201,13 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/common/stream_gds.py
 TOP_VIEWS      = $(BUILD)/beam_pair/views/SS.lib $(BUILD)/beam_pair/views/FF.lib
 TOP_CHAINS     = $(BUILD)/beam_pair/scan_chains.tsv
 FLOW_TOP_PLACE = $(FLOW_SETUP) $(addprefix flow/common/,scenes.tcl scan_chains.tcl clock_nets.tcl) \
-                 $(addprefix flow/downlink_synth/,config.tcl finish.tcl scan_chains.tcl place.tcl) \
+                 $(call LEVEL_CONFIG,downlink_synth) $(addprefix flow/downlink_synth/,finish.tcl scan_chains.tcl place.tcl) \
                  $(LAYOUT_HOOKS) $(TOP_LAYOUT_HOOKS)
 FLOW_TOP_CTS   = $(FLOW_SETUP) $(addprefix flow/common/,scenes.tcl floorplan_helpers.tcl scan_chains.tcl clock_nets.tcl) \
-                 $(addprefix flow/downlink_synth/,config.tcl finish.tcl clock_trunk.tcl cts.tcl) \
+                 $(call LEVEL_CONFIG,downlink_synth) $(addprefix flow/downlink_synth/,finish.tcl clock_trunk.tcl cts.tcl) \
                  $(LAYOUT_HOOKS) $(TOP_LAYOUT_HOOKS)
 FLOW_TOP_ROUTE = $(FLOW_SETUP) $(addprefix flow/common/,scenes.tcl clock_nets.tcl) \
-                 $(addprefix flow/downlink_synth/,config.tcl finish.tcl route.tcl) \
+                 $(call LEVEL_CONFIG,downlink_synth) $(addprefix flow/downlink_synth/,finish.tcl route.tcl) \
                  $(LAYOUT_HOOKS) $(TOP_LAYOUT_HOOKS)
 
 $(TOP_CHAINS): $(BUILD)/beam_pair/views/abstract.lef ;
@@ -383,8 +403,9 @@ check-targets:
 	@$(MAKE) --no-print-directory -k $(foreach run,func_SS func_TT func_FF,$(CHECKS)/flat/$(run).slack) \
 	  > $(CHECKS)/targets.make.log 2>&1; \
 	python3 scripts/check_targets.py --partition-def $(BUILD)/beam_pair/final.def \
-	  --top-def $(BUILD)/downlink_synth/final.def $(addprefix --lef ,$(TARGET_LEFS)) \
-	  --flat-clock $(CHECKS)/flat
+	  --top-def $(BUILD)/downlink_synth/final.def --partition-floorplan $(BUILD)/beam_pair/floorplan.def \
+	  --top-floorplan $(BUILD)/downlink_synth/floorplan.def $(addprefix --lef ,$(TARGET_LEFS)) \
+	  --flat-clock $(CHECKS)/flat $(if $(OUTLINE),--outline $(OUTLINE))
 
 # Earlier results are removed first, so that a level without a final layout
 # fails rather than passing on an old run.
@@ -399,23 +420,55 @@ own-checks:
 	exit $$status
 
 # ---------------------------------------------------------------- sign-off
-# Every level of release 1.1 from its sources to GDS, then the sign-off
-# command on each level, the partition first, and the project's own checks,
-# the partition views check among them, so that no run signs the top off on
-# partition views that disagree with the partition's layout, and the own
-# equivalence proof of each level (make equiv); then the
-# release 1.2 top, an ECO of the release 1.1 top, with its sign-off and the
-# same checks. The top is laid out while the partition's sign-off runs, and
-# the release 1.1 checks run while the release 1.2 top is laid out and
-# signed off, which leaves one whole sign-off at a time. Each step runs whatever the one
-# before it gave, and the target fails if any of them did.
+# make signoff signs off the newest release, release 1.3: the release 1.2
+# function laid out anew in the compact outline, in $(COMPACT). Both levels
+# are built from their sources to GDS, the partition from the frozen RTL and
+# the top from the patched sources of release 1.2, then the sign-off command
+# runs on each level, the partition first, and then the project's own checks
+# on both, the partition views check and the equivalence proof of each level
+# among them, so that no run signs the top off on partition views that
+# disagree with the partition's layout. The top is laid out while the
+# partition's sign-off runs. Each step runs whatever the one before it gave,
+# and the target fails if any of them did.
+# make signoff-release12 signs off release 1.2 as before: every level of
+# release 1.1 in $(BUILD), with its sign-off and checks, then the release
+# 1.2 top, an ECO of the release 1.1 top, with its sign-off and the same
+# checks. There the release 1.1 checks run while the release 1.2 top is laid
+# out and signed off, which leaves one whole sign-off at a time.
 # SIGNOFF_FLAGS=--release makes every run the release's.
 SIGNOFF_JOBS     ?= 8
 TOP_SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS    ?=
+COMPACT          := build/compact
+COMPACT_CHECKS   := own-checks check-partition-views check-boundary-paths
 
-.PHONY: signoff
-signoff:
+.PHONY: signoff signoff-compact signoff-release12 compact-links
+signoff: signoff-compact
+
+signoff-compact:
+	@mkdir -p $(COMPACT)/logs; status=0; \
+	$(MAKE) --no-print-directory final views eco-src LEVEL=beam_pair OUTLINE=compact || status=1; \
+	$(MAKE) --no-print-directory final LEVEL=downlink_synth OUTLINE=compact \
+	  > $(COMPACT)/logs/signoff_top_layout.log 2>&1 & top=$$!; \
+	signoff run signoff/beam_pair_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$top || { status=1; tail -20 $(COMPACT)/logs/signoff_top_layout.log; }; \
+	signoff run signoff/downlink_synth_compact.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	{ failed=0; $(MAKE) --no-print-directory compact-links OUTLINE=compact || failed=1; \
+	  for check in $(COMPACT_CHECKS); do $(MAKE) --no-print-directory $$check OUTLINE=compact || failed=1; done; \
+	  $(MAKE) --no-print-directory equiv LEVEL=beam_pair OUTLINE=compact || failed=1; \
+	  $(MAKE) --no-print-directory equiv LEVEL=downlink_synth OUTLINE=compact || failed=1; \
+	  exit $$failed; } > $(COMPACT)/logs/signoff_checks.log 2>&1 || status=1; \
+	cat $(COMPACT)/logs/signoff_checks.log; \
+	exit $$status
+
+# The sign-off command writes to build/signoff/NAME, and the project's checks
+# read each level's sign-off results from the build folder's signoff/.
+compact-links:
+	mkdir -p $(COMPACT)/signoff
+	ln -sfn ../../signoff/beam_pair_compact $(COMPACT)/signoff/beam_pair
+	ln -sfn ../../signoff/downlink_synth_compact $(COMPACT)/signoff/downlink_synth
+
+signoff-release12:
 	@mkdir -p $(BUILD)/logs; status=0; \
 	$(MAKE) --no-print-directory final views LEVEL=beam_pair || status=1; \
 	$(MAKE) --no-print-directory final LEVEL=downlink_synth > $(BUILD)/logs/signoff_top_layout.log 2>&1 & top=$$!; \
@@ -431,6 +484,31 @@ signoff:
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	wait $$checks || status=1; cat $(BUILD)/logs/signoff_checks.log; \
 	exit $$status
+
+# ---------------------------------------------------------------- release 1.2 rebuild
+# release12-layouts rebuilds the three layouts of release 1.2 (partition,
+# release 1.1 top and its ECO) in $(BUILD) from the current tree and
+# compares their final DEFs, netlists and GDS and the partition's views and
+# abstract with the digests of the files that release 1.2 signed off
+# (runs/release_04.digest, written by release12-digest from that run's build
+# folder). GDS files are compared with their record dates set to zero.
+RELEASE12_FILES   := $(addprefix beam_pair/,final.def final.v final.gds views/abstract.lef \
+                       $(foreach corner,$(VIEW_CORNERS),views/$(corner).lib)) \
+                     $(addprefix downlink_synth/,final.def final.v final.gds) \
+                     $(addprefix eco/downlink_synth/,final.def final.v final.gds)
+RELEASE12_DIGESTS := runs/release_04.digest
+RELEASE12_FROM    ?= $(BUILD)
+
+.PHONY: release12-layouts release12-digest
+release12-layouts:
+	$(MAKE) --no-print-directory final views LEVEL=beam_pair
+	$(MAKE) --no-print-directory final LEVEL=downlink_synth
+	$(MAKE) --no-print-directory eco
+	python3 scripts/release_digest.py check --build $(BUILD) --digests $(RELEASE12_DIGESTS)
+
+release12-digest:
+	python3 scripts/release_digest.py write --build $(RELEASE12_FROM) --digests $(RELEASE12_DIGESTS) \
+	  --source "the build folder of run release_04" $(RELEASE12_FILES)
 
 # signoff-eco signs off the release 1.2 top on a built release 1.1 and runs
 # the project's checks on it in its own build folder, $(ECO), where the
@@ -454,10 +532,10 @@ eco-links: $(ECO)/beam_pair
 # The hand-off of the release 1.2 top and its check, in $(ECO)/handoff.
 .PHONY: handoff-eco check-handoff-eco
 handoff-eco: eco-links
-	$(MAKE) --no-print-directory handoff BUILD=$(ECO)
+	$(MAKE) --no-print-directory handoff-folder BUILD=$(ECO)
 
 check-handoff-eco: eco-links
-	$(MAKE) --no-print-directory check-handoff BUILD=$(ECO)
+	$(MAKE) --no-print-directory check-handoff-folder BUILD=$(ECO)
 
 eco-checks: eco-links
 	@status=0; \
@@ -520,12 +598,27 @@ time_views = SOURCE=block OUT=$(3)/block_$$corner.tsv SDC=constraints/$(1)/func.
              WRAPPER=$(3)/wrapper.v WRAPPER_TOP=$(1)_wrapper \
                $(call view_timing,$(1),$(2)) > $(3)/view_$$corner.log 2>&1 || exit 1;
 
-.PHONY: handoff check-handoff help-handoff
-handoff: $(HANDOFF_INPUTS)
+# make handoff and check-handoff serve the newest release, release 1.3;
+# handoff-release11 and check-handoff-release11 those of $(BUILD). Each
+# runs handoff-folder or check-handoff-folder on its build folder.
+.PHONY: handoff check-handoff handoff-release11 check-handoff-release11 handoff-folder check-handoff-folder help-handoff
+handoff:
+	$(MAKE) --no-print-directory compact-links handoff-folder OUTLINE=compact
+
+check-handoff:
+	$(MAKE) --no-print-directory compact-links check-handoff-folder OUTLINE=compact
+
+handoff-release11:
+	$(MAKE) --no-print-directory handoff-folder
+
+check-handoff-release11:
+	$(MAKE) --no-print-directory check-handoff-folder
+
+handoff-folder: $(HANDOFF_INPUTS)
 	python3 scripts/handoff/assemble.py --build $(FINISHED) --work $(HANDOFF_WORK) \
 	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --driving-cell $(HANDOFF_DRIVING_CELL) -o $(HANDOFF)
 
-check-handoff: $(HANDOFF)/MANIFEST.tsv
+check-handoff-folder: $(HANDOFF)/MANIFEST.tsv
 	@rm -rf $(HANDOFF_CHECK)
 	@mkdir -p $(HANDOFF_CHECK)
 	python3 scripts/handoff/wrapper.py $(HANDOFF)/lef/downlink_synth.lef -o $(HANDOFF_CHECK)/wrapper.v
@@ -588,7 +681,9 @@ check-boundary-paths:
 
 help: help-handoff
 help-handoff:
-	@echo "make handoff builds $(HANDOFF) from the final layouts; make check-handoff times its top views against the layout"
+	@echo "make signoff signs off release 1.3 (compact outline, $(COMPACT)); make signoff-release12 signs off releases 1.1 and 1.2"
+	@echo "make handoff builds release 1.3's hand-off in $(COMPACT)/handoff; make check-handoff times its top views against the layout"
+	@echo "make handoff-release11 and check-handoff-release11 do the same for the release 1.1 levels in $(BUILD)"
 	@echo "make check-partition-views times the partition's flow views against its layout"
 	@echo "make handoff-eco and check-handoff-eco do what make handoff and check-handoff do, for the release 1.2 top in $(ECO)"
 	@echo "make eco lays out the release 1.2 top as an ECO of the release 1.1 top; make signoff-eco signs it off and runs its checks"

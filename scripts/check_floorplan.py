@@ -35,7 +35,7 @@ def level_settings(level):
     script = (
         "proc snap_up {v g} {return $v}; proc snap_down {v g} {return $v}\n"
         "set CORNER SS\n"
-        f"source {ROOT}/flow/{level}/config.tcl\n"
+        f"if {{[catch {{source {ROOT}/flow/{level}/config.tcl}} error]}} {{ puts stderr $error; exit 1 }}\n"
         "foreach name [lsort [info globals]] {\n"
         "  if {[array exists $name] || [string match tcl* $name] || $name in {env argv argv0 argc}} continue\n"
         "  puts \"$name\\t[set $name]\"\n"

@@ -10,10 +10,16 @@ set LANES   4
 # The outline is sized from the synthesized area at the utilization below
 # (cells after the scan swap, their padding, taps and macros over the core).
 set CORE_UTILIZATION 0.63
+# Bound on that utilization, which the targets check reads: the released
+# outline may not exceed the specification's 63 %.
+set UTILIZATION_BOUND {max 0.63}
 set CORE_ASPECT      [expr {116.0 / 172.0}]
 set CORE_MARGIN      2.16
 set MACRO_HALO       2.0
 set TAP_DISTANCE     25
+# Share of each lane group's span (west group, east group) that each of its
+# lanes' slots takes, west to east
+set LANE_SLOT_SHARES {{0.5 0.5} {0.5 0.5}}
 
 # Instance names that tell the queue macros and the lanes apart
 set PAYLOAD_PATTERN  {symbol|payload}
@@ -47,3 +53,15 @@ set PLACE_DENSITY    0.62
 # carry arc of the lanes' Doppler adders, which the partition alone does not
 # see, so their registers keep 55 ps more setup in hand (run flat_02).
 set REPAIR_MARGINS {*u_lane.frq_doppler*/CLK 75}
+
+# ---------------------------------------------------------------- derivative outline
+# A derivative's layout (OUTLINE=NAME in the environment, as make passes it)
+# takes the settings above and changes those of its outline in
+# outline_NAME.tcl beside this file. A trial floorplan (OUTLINE_TRIAL=FILE)
+# changes some of those again from a file in its own build folder.
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
+  source [file join [file dirname [info script]] outline_$::env(OUTLINE).tcl]
+}
+if {[info exists ::env(OUTLINE_TRIAL)] && $::env(OUTLINE_TRIAL) ne ""} {
+  source $::env(OUTLINE_TRIAL)
+}

@@ -65,14 +65,19 @@ if {[dict size $lane_macros] != $LANES} {
 # Each group's span is cut into one slot a lane. Even slots put their stack at
 # the slot's east side (R0, pins west), odd slots at its west side (MY, pins
 # east), so stacks stand back to back and each pipeline faces its pins.
-proc place_lane_group {lanes span_left span_right lane_macros} {
+# SHARES gives each lane's part of the span.
+proc place_lane_group {lanes span_left span_right lane_macros shares} {
   global core_y GRID_X GRID_Y
-  set slot [expr {($span_right - $span_left) / [llength $lanes]}]
+  if {[llength $shares] != [llength $lanes]} {
+    error "floorplan: [llength $lanes] lanes in a group but [llength $shares] slot shares"
+  }
+  set span  [expr {$span_right - $span_left}]
+  set left  $span_left
   set index 0
-  foreach lane $lanes {
+  foreach lane $lanes share $shares {
     set stack [dict get $lane_macros $lane]
     set width [macro_width [lindex $stack 0]]
-    set left  [expr {$span_left + $index * $slot}]
+    set slot  [expr {$span * $share}]
     if {$index % 2 == 0} {
       set x [snap_down [expr {$left + $slot - $width}] $GRID_X]
       set orient R0
@@ -85,13 +90,16 @@ proc place_lane_group {lanes span_left span_right lane_macros} {
       place_macro_at $inst $x $y $orient
       set y [snap_up [expr {$y + [macro_height $inst]}] $GRID_Y]
     }
+    set left [expr {$left + $slot}]
     incr index
   }
 }
 
 set lanes [lsort -integer [dict keys $lane_macros]]
-place_lane_group [lrange $lanes 0 [expr {$west_lanes - 1}]] $west_span $middle $lane_macros
-place_lane_group [lrange $lanes $west_lanes end] [expr {$middle + [macro_width $second_half]}] $east_span $lane_macros
+place_lane_group [lrange $lanes 0 [expr {$west_lanes - 1}]] $west_span $middle $lane_macros \
+  [lindex $LANE_SLOT_SHARES 0]
+place_lane_group [lrange $lanes $west_lanes end] [expr {$middle + [macro_width $second_half]}] $east_span $lane_macros \
+  [lindex $LANE_SLOT_SHARES 1]
 
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -38,8 +38,10 @@ source $FLOW_DIR/../$LEVEL/floorplan.tcl
 source $FLOW_DIR/../$LEVEL/pins.tcl
 
 # ---------------------------------------------------------------- taps and grid
+# A level may cut its rows farther from the macros' sides (MACRO_HALO_X).
+set halo_x [expr {[info exists MACRO_HALO_X] ? $MACRO_HALO_X : $MACRO_HALO}]
 tapcell -distance $TAP_DISTANCE -tapcell_master $TAP_CELL -endcap_master $TAP_CELL \
-  -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO
+  -halo_width_x $halo_x -halo_width_y $MACRO_HALO
 source $FLOW_DIR/../$LEVEL/pdn.tcl
 
 # Tracks are reserved after the grid, because pdngen drops every M7 shape

@@ -41,6 +41,16 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_scenes $RESULTS/route.repaired
 
+# A trial floorplan (ROUTE_UNTIL=global) is judged here, on the global routes
+# after their repair, before any detailed route: its crowded places are
+# written beside the stage, which is saved as route.global.
+if {[info exists ::env(ROUTE_UNTIL)] && $::env(ROUTE_UNTIL) eq "global"} {
+  report_routability $RESULTS/route.crowded
+  write_guides $RESULTS/route.guide
+  save_stage route.global
+  exit
+}
+
 # ---------------------------------------------------------------- detailed route
 # The router starts at the lowest signal layer. Allowed M1, it ran short jogs
 # across the cells' M1 pin stubs, which leave a V0 below them off the stub's

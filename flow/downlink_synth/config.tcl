@@ -9,7 +9,13 @@ set MACROS  {}
 # The placed partition's abstract and the timing view of the corner in use,
 # from the build folder that holds the top's results.
 set PARTITION        beam_pair
-set BUILD_DIR        [expr {[info exists ::env(RESULTS)] ? [file dirname $::env(RESULTS)] : "build"}]
+if {[info exists ::env(RESULTS)]} {
+  set BUILD_DIR      [file dirname $::env(RESULTS)]
+} elseif {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
+  set BUILD_DIR      build/$::env(OUTLINE)
+} else {
+  set BUILD_DIR      build
+}
 set PARTITION_VIEWS  $BUILD_DIR/$PARTITION/views
 set BLOCK_VIEWS      [list $PARTITION_VIEWS/abstract.lef $PARTITION_VIEWS/$CORNER.lib]
 set PARTITION_PATTERN {u_part[0-5]$}
@@ -71,4 +77,16 @@ proc level_outline {} {
   set core_h [expr {2 * $height + [snap_up $SPINE_HEIGHT 0.27]}]
   return [list [expr {$core_w + 2 * $CORE_MARGIN}] [expr {$core_h + 2 * $CORE_MARGIN}] \
     $CORE_MARGIN $CORE_MARGIN $core_w $core_h]
+}
+
+# ---------------------------------------------------------------- derivative outline
+# A derivative's layout (OUTLINE=NAME in the environment, as make passes it)
+# takes the settings above and changes those of its outline in
+# outline_NAME.tcl beside this file. A trial floorplan (OUTLINE_TRIAL=FILE)
+# changes some of those again from a file in its own build folder.
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
+  source [file join [file dirname [info script]] outline_$::env(OUTLINE).tcl]
+}
+if {[info exists ::env(OUTLINE_TRIAL)] && $::env(OUTLINE_TRIAL) ne ""} {
+  source $::env(OUTLINE_TRIAL)
 }
