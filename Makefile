@@ -236,6 +236,20 @@ check-trunk-top: $(BUILD)/downlink_synth/final.odb
 	python3 scripts/check_reserved_tracks.py $(BUILD)/downlink_synth/final.def \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
+# ---------------------------------------------------------------- trial floorplans
+# A trial of an outline is laid out to the repair on global routes in a
+# build folder of its own, with its settings in a file there, and its
+# routing demand is mapped from the route guides, for example
+#   make trial-route OUTLINE=compact BUILD=build/trials/t8 OUTLINE_TRIAL=build/trials/t8/outline.tcl
+.PHONY: trial-route
+trial-route: $(BUILD)/$(LEVEL)/route.global.odb $(BUILD)/$(LEVEL)/congestion.png
+
+$(BUILD)/%/congestion.png: $(BUILD)/%/route.global.odb scripts/congestion_map.py
+	python3 scripts/congestion_map.py $(BUILD)/$*/route.guide $(BUILD)/$*/route.global.def \
+	  $(addprefix --lef ,$(MACRO_LEFS)) --png $@ > $(BUILD)/$*/congestion.txt \
+	  || { cat $(BUILD)/$*/congestion.txt; rm -f $@; exit 1; }
+	cat $(BUILD)/$*/congestion.txt
+
 # ---------------------------------------------------------------- checks
 check-floorplan: $(BUILD)/$(LEVEL)/place.odb
 	python3 scripts/check_floorplan.py $(LEVEL)

@@ -68,3 +68,4 @@ ci_09,2026-12-27,both,CI 25 passed 1 failed (1417 s; function_beam_pair refused 
 ci_10,2026-12-27,both,CI 26 passed 0 failed (1414 s),,,,,,,67cac34
 ci_11,2026-12-27,both,CI 26 passed 0 failed (1496 s),,,,,,,9fcd3a5
 targets_02,2026-12-27,both,targets check PASS on the released floorplan (partition 62.75 % against max 63 %; top 89.35 % reported); FAIL with the compact bound on it (min 70 %); PASS on compact trial 3 (77.91 %),,,,,,,1804c3f
+compact_trials,2026-12-27,beam_pair,trials 1-9 to repair on global routes; 1-8 pass (no overflow, no failing endpoint), 9 does not place; trial 8 (90 %, die 162.432 x 106.380) taken,+0.48,0.0,+6.1,0,,17280,72121ce

@@ -1,0 +1,11 @@
+# ============================================================================
+# outline_compact.tcl : downlink_synth settings of the compact outline (release 1.3)
+# ============================================================================
+
+# ---------------------------------------------------------------- floorplan
+# Nothing but the spine's own routes, which dip under 1.2 um into a
+# channel's mouth, crosses between two partitions of a row, so the channels
+# hold no rows and are as wide as the core margin. Each partition's row cut
+# spans the whole channel.
+set CHANNEL_WIDTH    2.16
+set MACRO_HALO_X     2.16
