@@ -52,6 +52,8 @@ set STRAP_M8         {width 1.6   spacing 1.1   pitch 5.4  offset 1.0}
 set STRAP_M9         {width 1.6   spacing 1.1   pitch 5.4  offset 1.0}
 set STRIPE_EVERY     8
 set STRIPE_PHASE     1
+# Distance at which the core grid's straps stop short of a partition
+set PARTITION_GRID_HALO 0
 
 # ---------------------------------------------------------------- routing
 set SIGNAL_LAYERS      {M2 M7}

@@ -9,3 +9,9 @@
 # spans the whole channel.
 set CHANNEL_WIDTH    2.16
 set MACRO_HALO_X     2.16
+
+# ---------------------------------------------------------------- power grid
+# The core grid's M5 and M6 straps stay out of the rowless channels. Ending
+# 0.069 um from a partition's M6 pin of the same net at the same height, an
+# M6 strap broke the metal spacing rule.
+set PARTITION_GRID_HALO {2.16 0}

@@ -56,7 +56,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ---------------------------------------------------------------- partitions
 # The M7 stripes drop onto every M6 supply strap of each partition.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $PARTITION -halo 0
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $PARTITION -halo $PARTITION_GRID_HALO
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.08
 
 pdngen
