@@ -161,6 +161,32 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded >
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/$name.hold
 check_setup -verbose > $out/$name.check
 
+# ---------------------------------------------------------------- top units
+# Worst setup slack into the registers of each unit of the top, and the
+# worst path into the IFFT in full.
+set units [dict create]
+foreach pin [get_pins -quiet u_*.*/D] {
+  set unit [lindex [split [get_full_name $pin] .] 0]
+  dict lappend units $unit $pin
+}
+set report [open $out/$name.units w]
+puts $report [format "%-14s %8s %10s  %s" unit ends slack_ps "worst start / end"]
+foreach unit [lsort [dict keys $units]] {
+  set pins [dict get $units $unit]
+  set path [lindex [find_timing_paths -path_delay max -to $pins -group_path_count 1] 0]
+  if {$path eq ""} {
+    puts $report [format "%-14s %8d %10s" $unit [llength $pins] unconstrained]
+    continue
+  }
+  puts $report [format "%-14s %8d %10.1f  %s / %s" $unit [llength $pins] \
+    [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $report
+if {[dict exists $units u_ifft]} {
+  report_checks -path_delay max -to [dict get $units u_ifft] -format full_clock_expanded > $out/$name.ifft
+}
+
 # ---------------------------------------------------------------- clock arrival
 # Late arrival of the rising clock edge at every register and memory clock
 # pin, from the top's clock port.
