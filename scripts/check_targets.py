@@ -61,12 +61,24 @@ def read_layout(path, masters, sites, pins=None):
         raise ValueError(f"no COMPONENTS in {path}")
     layout = {"cells": 0, "slvt": 0, "lvt": 0, "rvt": 0, "cell_area": 0.0, "macro_area": 0.0,
               "tap_area": 0.0, "block_area": 0.0, "padded": 0, "blocks": {}}
-    for instance, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(1), re.M):
+    # The core is the bounding box of the rows and the blocks and memories,
+    # since a core may have no rows beside or between its blocks.
+    x0 = y0 = float("inf")
+    x1 = y1 = float("-inf")
+    for instance, master, rest in re.findall(r"^\s*-\s+(\S+)\s+(\S+)([^;]*)", section.group(1), re.M):
         if master not in masters:
             raise ValueError(f"{master} of {instance} is in no LEF given")
         width, height, kind = masters[master]
         area = width * height
         if kind == "BLOCK":
+            place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+            if not place:
+                raise ValueError(f"{instance} is not placed in {path}")
+            bx, by = float(place.group(1)) / scale, float(place.group(2)) / scale
+            if place.group(3) in ("E", "W", "FE", "FW", "R90", "R270", "MXR90", "MYR90"):
+                width, height = height, width
+            x0, y0 = min(x0, bx), min(y0, by)
+            x1, y1 = max(x1, bx + width), max(y1, by + height)
             if master.startswith("fake"):
                 layout["macro_area"] += area
             else:
@@ -85,9 +97,6 @@ def read_layout(path, masters, sites, pins=None):
         flavour = master.rsplit("_", 1)[-1]
         layout[{"SL": "slvt", "L": "lvt", "R": "rvt"}.get(flavour, "rvt")] += 1
 
-    # The core is the bounding box of the rows.
-    x0 = y0 = float("inf")
-    x1 = y1 = float("-inf")
     row_sites = set()
     for site, x, y, count_x, count_y, step_x, step_y in re.findall(
             r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
