@@ -22,10 +22,12 @@ PLAIN_FLOPS = re.compile(r"^DFF[HL]QN?x\d+_")
 SCAN_FLOPS = re.compile(r"^SDF[HL]x\d+_")
 RESET_FLOPS = re.compile(r"^DFFASR")
 
-# Utilization of the placed core may sit this far under the target, because
-# the derivation counts padding that the placed design does not hold.
-UTILIZATION_BELOW = 4.0
-UTILIZATION_ABOVE = 1.0
+# Utilization of the placed core, by the floorplan's measure, may sit this
+# far from the target: the outline is snapped up, and placement adds buffers.
+UTILIZATION_BELOW = 1.0
+UTILIZATION_ABOVE = 2.0
+PADDED_PIN_COUNT = 5
+SITE_AREA = 0.054 * 0.27
 
 
 # ---------------------------------------------------------------- inputs
@@ -67,7 +69,7 @@ def read_lef_sizes(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                cells[name] = {"class": "CORE", "pins_x": []}
+                cells[name] = {"class": "CORE", "pins_x": [], "signal_pins": 0}
             elif name is None:
                 continue
             elif words[0] == "CLASS" and pin is None:
@@ -77,8 +79,11 @@ def read_lef_sizes(paths):
             elif words[0] == "PIN":
                 pin = words[1]
                 use = "SIGNAL"
+                cells[name]["signal_pins"] += 1
             elif words[0] == "USE" and pin is not None:
-                use = words[1]
+                use = words[1].rstrip(";")
+                if use in ("POWER", "GROUND"):
+                    cells[name]["signal_pins"] -= 1
             elif words[0] == "RECT" and pin is not None and use == "SIGNAL":
                 cells[name]["pins_x"].append((float(words[1]) + float(words[3])) / 2)
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
@@ -194,10 +199,12 @@ def check_common(checks, level, settings, design, cells, limits):
     unplaced = [n for n, c in components.items() if c[1] == "UNPLACED"]
     checks.check("placement", not unplaced, f"{len(unplaced)} unplaced of {len(components)}")
 
-    # utilization: cells, taps and macros over the core, against the level's target
+    # utilization by the floorplan's measure: cells with their padding, taps
+    # and macros over the core, against the level's target
     rows = [c for c in components.values() if cells.get(c[0], {}).get("class") == "CORE"]
     blocks = [c for c in components.values() if cells.get(c[0], {}).get("class") == "BLOCK"]
     cell_area = sum(cells[c[0]]["size"][0] * cells[c[0]]["size"][1] for c in rows)
+    cell_area += 2 * SITE_AREA * sum(1 for c in rows if cells[c[0]]["signal_pins"] >= PADDED_PIN_COUNT)
     macro_area = sum(cells[c[0]]["size"][0] * cells[c[0]]["size"][1] for c in blocks)
     margin = float(settings.get("CORE_MARGIN", 0))
     x0, y0, x1, y1 = (v / units for v in design["die"])
