@@ -85,7 +85,7 @@ FLOW_LEVEL      = $(call LEVEL_CONFIG,$(1)) flow/$(1)/finish.tcl $(LAYOUT_HOOKS)
 FLOW_CTS        = $(FLOW_SETUP) $(addprefix flow/common/,cts.tcl scenes.tcl scan_chains.tcl clock_nets.tcl) \
                   $(call FLOW_LEVEL,$(1))
 FLOW_ROUTE      = $(FLOW_SETUP) $(addprefix flow/common/,route.tcl scenes.tcl clock_nets.tcl) $(call FLOW_LEVEL,$(1))
-FLOW_FINAL      = $(FLOW_SETUP) $(addprefix flow/common/,final.tcl scenes.tcl) $(call FLOW_LEVEL,$(1))
+FLOW_FINAL      = $(FLOW_SETUP) $(addprefix flow/common/,final.tcl fill.tcl scenes.tcl) $(call FLOW_LEVEL,$(1))
 
 # ---------------------------------------------------------------- content stamps
 # A stage reruns when the content of its inputs changes, not their dates: the
@@ -207,7 +207,7 @@ FLOW_TOP_CTS   = $(FLOW_SETUP) $(addprefix flow/common/,scenes.tcl floorplan_hel
                  $(call LEVEL_CONFIG,downlink_synth) $(addprefix flow/downlink_synth/,finish.tcl clock_trunk.tcl cts.tcl) \
                  $(LAYOUT_HOOKS) $(TOP_LAYOUT_HOOKS)
 FLOW_TOP_ROUTE = $(FLOW_SETUP) $(addprefix flow/common/,scenes.tcl clock_nets.tcl) \
-                 $(call LEVEL_CONFIG,downlink_synth) $(addprefix flow/downlink_synth/,finish.tcl route.tcl) \
+                 $(call LEVEL_CONFIG,downlink_synth) $(addprefix flow/downlink_synth/,finish.tcl trunk_nets.tcl route.tcl) \
                  $(LAYOUT_HOOKS) $(TOP_LAYOUT_HOOKS)
 
 $(TOP_CHAINS): $(BUILD)/beam_pair/views/abstract.lef ;
@@ -321,8 +321,8 @@ $(BUILD)/synth/downlink_synth_eco/inputs.sha: $(ECO_SRC)/applied $(downlink_synt
 # a build folder of its own, whose partition is the release 1.1 partition.
 ECO_NETLIST := $(BUILD)/synth/downlink_synth_eco/netlist.v
 ECO_CHANGES := eco/dac_iq/changes.tsv
-FLOW_ECO    := $(FLOW_SETUP) $(addprefix flow/common/,scenes.tcl clock_nets.tcl scan.tcl scan_chains.tcl) \
-               $(addprefix flow/downlink_synth/,config.tcl finish.tcl eco.tcl) $(LAYOUT_HOOKS) $(TOP_LAYOUT_HOOKS)
+FLOW_ECO    := $(FLOW_SETUP) $(addprefix flow/common/,scenes.tcl clock_nets.tcl scan.tcl scan_chains.tcl fill.tcl) \
+               $(addprefix flow/downlink_synth/,config.tcl finish.tcl trunk_nets.tcl eco.tcl) $(LAYOUT_HOOKS) $(TOP_LAYOUT_HOOKS)
 
 $(ECO)/beam_pair:
 	mkdir -p $(ECO)

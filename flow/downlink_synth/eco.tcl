@@ -9,7 +9,9 @@ source $FLOW_DIR/scenes.tcl
 source $FLOW_DIR/clock_nets.tcl
 source $FLOW_DIR/scan.tcl
 source $FLOW_DIR/scan_chains.tcl
+source $FLOW_DIR/fill.tcl
 source $FLOW_DIR/../$LEVEL/finish.tcl
+source $FLOW_DIR/../$LEVEL/trunk_nets.tcl
 load_scenes start
 reread_constraints
 apply_repair_margins
@@ -29,14 +31,7 @@ foreach inst [$block getInsts] {
 }
 
 # The trunk nets keep their layers, as in the routing stage.
-set trunk_nets [concat [clock_trunk_nets clk] [clock_trunk_nets pclk]]
-foreach inst [$block getInsts] {
-  if {[string match clock_* [$inst getName]]} {
-    lappend trunk_nets [[$inst findITerm Y] getNet]
-  }
-}
-lappend trunk_nets [[$block findBTerm clk] getNet]
-set trunk_names [lsort -unique [lmap net $trunk_nets {$net getName}]]
+set trunk_names [top_trunk_names]
 hold_net_layers $trunk_names [join $CLOCK_TRUNK_LAYERS -]
 
 # Fill is not part of the frozen layout, so all of it gives way and the
@@ -279,12 +274,4 @@ foreach inst [$block getInsts] {
 }
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
-filler_placement -prefix ECO_FILLER_ $FILL_CELLS
-global_connect
-check_placement
-
-save_stage final
-write_verilog -remove_cells [concat $FILL_CELLS $TAP_CELL] $RESULTS/final.v
-extract_for_timing $PLATFORM_DIR/rcx_patterns.rules
-report_stage final
-report_scenes $RESULTS/final.scenes
+fill_and_save -prefix ECO_FILLER_

@@ -8,6 +8,7 @@ source $::env(TOP_LAYOUT_HOOKS)
 source $FLOW_DIR/scenes.tcl
 source $FLOW_DIR/clock_nets.tcl
 source $FLOW_DIR/../$LEVEL/finish.tcl
+source $FLOW_DIR/../$LEVEL/trunk_nets.tcl
 load_scenes cts
 reread_constraints
 apply_repair_margins
@@ -17,17 +18,10 @@ apply_routing_layers
 close_reachable_ends
 
 # ---------------------------------------------------------------- clock trunk layers
-# Net layer ranges are not kept in the database. The shared query counts the
-# partitions' clock pins as sinks, so the trunk and the partition branches
-# are added by name: the router would otherwise take them for leaf nets.
-set trunk_nets [concat [clock_trunk_nets clk] [clock_trunk_nets pclk]]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match clock_* [$inst getName]]} {
-    lappend trunk_nets [[$inst findITerm Y] getNet]
-  }
-}
-lappend trunk_nets [[[ord::get_db_block] findBTerm clk] getNet]
-set trunk_names [lsort -unique [lmap net $trunk_nets {$net getName}]]
+# Net layer ranges are not kept in the database, so the trunk nets are held
+# by name.
+set trunk_names [top_trunk_names]
+set trunk_nets  [lmap name $trunk_names {[ord::get_db_block] findNet $name}]
 hold_net_layers $trunk_names [join $CLOCK_TRUNK_LAYERS -]
 
 route_with_default_rule $trunk_nets
