@@ -214,3 +214,23 @@ proc cells_on_straps {cells layer_name} {
   }
   return $count
 }
+
+# ---------------------------------------------------------------- clock gates
+# The tree builder aims its slew at register pins only. The driver of a net
+# into a clock gate whose clock pin is slower than LIMIT ps at the slow
+# corner becomes BUFFER; the drivers changed are returned.
+proc sharpen_gate_clocks {limit buffer} {
+  set changed {}
+  foreach cell [get_cells -quiet * -filter "ref_name =~ ICG*"] {
+    set pin  [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    set slew [get_property $pin slew_max_rise]
+    if {$slew <= $limit} { continue }
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set name   [get_full_name $driver]
+    if {[get_property $driver ref_name] eq $buffer || $name in $changed} { continue }
+    replace_cell $name $buffer
+    lappend changed $name
+    puts [format "clock gates: %s at %.1f ps, driver %s now %s" [get_full_name $pin] $slew $name $buffer]
+  }
+  return $changed
+}

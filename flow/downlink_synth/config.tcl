@@ -81,6 +81,11 @@ proc level_outline {} {
     $CORE_MARGIN $CORE_MARGIN $core_w $core_h]
 }
 
+# ---------------------------------------------------------------- clock tree
+# Driver for a clock gate's net whose slew is over the tree's at the slow
+# corner once the tree is built; empty keeps the tree builder's own
+set GATE_CLOCK_BUFFER {}
+
 # ---------------------------------------------------------------- derivative outline
 # A derivative's layout (OUTLINE=NAME in the environment, as make passes it)
 # takes the settings above and changes those of its outline in

@@ -72,6 +72,13 @@ foreach iterm $partition_pins {
 }
 build_clock_tree $CTS_ROOT_BUFFER $CTS_BUFFERS $CTS_MAX_SLEW $CTS_MAX_SKEW
 report_cts -out_file $RESULTS/cts.tree
+
+# A level may hold its clock gates' pins to the register pins' slew.
+if {$GATE_CLOCK_BUFFER ne ""} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sharpen_gate_clocks $CTS_MAX_SLEW $GATE_CLOCK_BUFFER
+}
 set tree_roots [lmap iterm [$clock_net getITerms] {$iterm getInst}]
 
 # ---------------------------------------------------------------- trunk
