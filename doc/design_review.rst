@@ -281,3 +281,70 @@ the test or run that covers each.
        routed release 1.1 top.
      - the ECO sign-off's ``[frozen]`` check; the partition DEF and GDS of
        release 1.1, read by the ECO's build folder (run ``eco_01``)
+
+4 Release 1.3
+=============
+
+Release 1.3 lays both levels of release 1.2 out anew in a compact outline
+(Physical Description, section 14), from the same sources. The table below
+gives the risks of the derivative and the test or run that answers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - Utilization read by a measure without padding passes a partition
+       that the floorplan sized differently, and a fixed 63 % ceiling fails
+       any compact outline.
+     - medium
+     - ``scripts/check_targets.py`` measures utilization as the floorplan
+       stage does (cells after the scan swap, padding, taps and end cells,
+       macros, over the core) from the floorplan DEF, against the bound of
+       the outline's settings (at most 63 %, at least 70 %), and reports the
+       top's by the same measure.
+     - run ``targets_02``: the check passes the released partition at
+       62.75 %, fails it against the compact bound (exit 1) and passes a
+       compact trial at 77.91 %
+   * - C2
+     - A trial outline that places with little or no setup in hand, or that
+       overflows on global routes, does not close after the clock tree and
+       routing, and the sign-off run is lost.
+     - high
+     - Trials are taken only with placed setup at SS of at least 0 and, after
+       the repair on global routes with hold buffers in, no overflow and no
+       failing setup endpoint; the densest trial that passes is taken.
+     - run ``compact_trials``: nine trials, four of them also routed in
+       detail; the compact sign-off runs of both levels
+   * - C3
+     - The top's ``[[macro]] beam_pair`` entry in the shared top settings
+       points every top configuration at one partition, so the compact top
+       would be signed off on the released partition's views.
+     - high
+     - The entry stands in each top configuration, and the compact top's
+       names the compact partition's views, GDS and sign-off report.
+     - ``signoff validate`` of all five configurations; the compact top's
+       sign-off reads ``build/compact/beam_pair`` (its report lists the files)
+   * - C4
+     - A flow or constraint change for the compact outline moves a layout of
+       release 1.2, which stays a released product.
+     - high
+     - Every change is a setting whose released value leaves the flow's
+       commands as they were; ``make release12-layouts`` rebuilds release
+       1.2's three layouts from the current tree and compares them with the
+       digests of ``release_04``'s files.
+     - ``make release12-layouts`` (final DEFs, netlists, GDS, partition views
+       and abstract against ``runs/release_04.digest``) and a whole sign-off
+       of release 1.2 after the changes
+   * - C5
+     - CI that lays out three layouts of release 1.2 beside two of release
+       1.3 takes about 45 minutes.
+     - low
+     - CI lays out and early-checks release 1.3 only and keeps its other
+       steps; release 1.2's layouts are covered by ``make release12-layouts``.
+     - a recorded CI run beside a sign-off, within about 30 minutes

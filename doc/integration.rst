@@ -376,3 +376,57 @@ chain 7 10,779 (two more, after ``u_apb.out_enable``), so one load takes
 clock, power and drop figures of sections 2 and 5 move by less than their
 last digit, apart from the insertion delay at SS (422.1 ps, against 420.5
 ps).
+
+12 Release 1.3
+==============
+
+Release 1.3 is the block of release 1.2 in a smaller outline. Its function,
+registers, ports and port budgets are those of release 1.2, and both levels
+are laid out anew (Floorplan and Power Plan, section 14). Release 1.3 is not
+yet signed off.
+
+The outline is given below, beside that of release 1.2.
+
+====================  =====================  =====================  =================================
+Item                  Release 1.2            Release 1.3            Note
+====================  =====================  =====================  =================================
+Die                   595.296 x 294.570 um   495.936 x 249.210 um   123,592 um2, origin at the lower
+                                                                    left
+Partition             189.216 x 129.060 um   162.432 x 106.380 um   bottom row R0, top row MX
+Spine                 590.976 x 32.130 um    491.616 x 32.130 um    between the two rows
+Channels              11.664 um              2.160 um               no cells
+Routing layers        M1 to M7               M1 to M7               the partitions M1 to M6
+Power layers          M8, M9                 M8, M9                 supply pins on M9
+====================  =====================  =====================  =================================
+
+The partitions stand at the positions below (lower left corners in um).
+
+============  ========  ========  ======
+Instance      x         y         Orient
+============  ========  ========  ======
+``u_part0``   2.160     2.160     R0
+``u_part1``   166.752   2.160     R0
+``u_part2``   331.344   2.160     R0
+``u_part3``   2.160     140.670   MX
+``u_part4``   166.752   140.670   MX
+``u_part5``   331.344   140.670   MX
+============  ========  ========  ======
+
+The pins keep their groups, edges and layers, within the spine's height,
+which is 16.22 um lower than in release 1.2. Their positions are listed
+below; the abstract gives the exact place of every pin.
+
+=======================================================  =====  =====  ========  ====================
+Pins                                                     Count  Edge   Layers    y (um)
+=======================================================  =====  =====  ========  ====================
+``clk``                                                  1      west   M6        124.560
+``s_axis_*``                                             142    west   M4, M6    126.672 to 139.740
+``time_base``, ``apb_*``, ``pclk``, ``presetn``,         165    west   M4, M6    109.116 to 123.516
+``rst_n``, ``scan_*``, ``test_mode``
+``dac_*``                                                33     east   M4, M6    121.808 to 126.588
+``VDD``, ``VSS``                                         2      top    M9        the M9 straps
+=======================================================  =====  =====  ========  ====================
+
+Every fourth M7 track over the die stays free for the chip's nets, as in
+release 1.2 (1,938 reserved tracks of the smaller die). The scan chains keep
+their ports and lengths (86,223 flops on eight chains, 10,778 cycles a load).

@@ -964,3 +964,192 @@ and M6 passes only as pin access, inside the footprint of a cell on that net
 grown by 0.3 um. The present layout has 3,323 such shapes, none longer than
 0.309 um, and no other. Moving one M6 segment of a trunk net to M4 in a copy
 of the DEF makes the check fail on exactly that segment.
+
+14 Compact outline
+==================
+
+14.1 Purpose
+------------
+
+Release 1.3 carries the function of release 1.2 in a smaller outline, since
+the chip holds two of these blocks. Both levels are laid out anew from the
+same sources: the partition from the frozen RTL's synthesis and the top from
+the sources of release 1.2 (``rtl/`` with the patches of ``eco/dac_iq/``).
+The compact layouts are built in ``build/compact`` with ``OUTLINE=compact``,
+which reads ``outline_compact.tcl`` of each level after its ``config.tcl``.
+The outlines of the two releases are given below.
+
+==================  =====================  ===========  ===================  ===========
+Level               Release 1.2 die (um)   Area (um2)   Release 1.3 die      Area (um2)
+                                                        (um)
+==================  =====================  ===========  ===================  ===========
+``beam_pair``       189.216 x 129.060      24,420       162.432 x 106.380    17,280
+``downlink_synth``  595.296 x 294.570      175,356      495.936 x 249.210    123,592
+==================  =====================  ===========  ===================  ===========
+
+14.2 Partition area
+-------------------
+
+The partition is sized by the measure of section 4.1, from the same
+netlist, at 90 % utilization. The terms are listed below, as the floorplan
+stage of the compact partition measures them.
+
+=====================================  ============  ============================================
+Term                                   Area (um2)    Derivation
+=====================================  ============  ============================================
+Standard cells after the scan swap     8,857         54,748 cells, 12,601 of them scan flops
+Padding                                795           27,255 cells with five or more signal pins,
+                                                     two sites of 0.0146 um2 each
+Taps and end cells                     68            2,319 cells of 0.0292 um2
+Macros                                 4,737         as in section 4.1
+Sum                                    14,456
+Core                                   16,137        158.112 x 102.060 um, 89.6 %
+=====================================  ============  ============================================
+
+The aspect of the core follows from the top's outline (section 14.5). The
+utilization was chosen from nine trial floorplans, judged on placement and
+global routes (run ``compact_trials``). Trials from 72 % to 90 % placed with
+setup in hand and had no overflow and no failing endpoint after the repair
+on global routes, and the trial at 93 % did not place, because its cells
+and padding took 100.7 % of the rows. The densest trial that passed is the
+outline. Its rows are 97.5 % full with padding before the clock tree and the
+repairs, and every later stage fitted (section 14.7).
+
+14.3 Partition macros and channels
+----------------------------------
+
+The macros keep the arrangement of section 5 in the shorter outline: the
+queue macros on the side edges, the descriptor second half between the lane
+groups, and each lane's three context macros stacked at the south edge, the
+stacks of lanes 0 and 1 and of lanes 2 and 3 back to back, so that each
+lane's pipeline lies beside the pin edge of its own stack. Lanes 0 and 3
+share their channels with the symbol queue and the scheduler, so their
+slots take 58 % of each group's span. The placement is given below.
+
+=================================  ================  ========  ========  ======  ==========
+Instance                           Macro             x         y         Orient  Pin edge
+=================================  ================  ========  ========  ======  ==========
+``u_payload``                      256x128           2.160     2.160     MY      east
+``g_lane[0].u_context0..2``        32x46 (three)     43.632    2.160     R0      west
+``g_lane[1].u_context0..2``        32x46 (three)     50.112    2.160     MY      east
+``u_descriptor_second``            256x64            72.576    2.160     R0      west
+``g_lane[2].u_context0..2``        32x46 (three)     105.840   2.160     R0      west
+``g_lane[3].u_context0..2``        32x46 (three)     112.320   2.160     MY      east
+``u_descriptor_first``             256x128           143.424   2.160     R0      west
+=================================  ================  ========  ========  ======  ==========
+
+The channels between the macros are listed below, beside those of release
+1.2 (section 5).
+
+=================================================  ===========  ===========  ==============================
+Channel                                            Release 1.2  Release 1.3  Logic
+                                                   (um)         (um)
+=================================================  ===========  ===========  ==============================
+payload pins to lane 0 stack                       27.3         24.8         symbol queue, lane 0 pipeline
+lane 1 stack pins to descriptor second half pins   27.2         16.4         lane 1 pipeline, descriptor
+                                                                             reads
+descriptor second half to lane 2 stack pins        27.3         16.5         lane 2 pipeline
+lane 3 stack pins to descriptor first half pins    27.6         25.0         lane 3 pipeline, scheduler
+=================================================  ===========  ===========  ==============================
+
+The placed partition still puts part of lanes 0 and 3 on the far side of
+their stacks (654 and 564 of their 1,698 and 1,609 registers beside the
+stacks), where they reach their own pins over the stacks. The tightest
+place of the global routes moved from lane 2's pin edge (117 % at 84 % with
+equal slots) to lane 1's channel (114 %), and no gcell edge overflowed.
+
+14.4 Partition pins
+-------------------
+
+The rules of section 6 hold on the shorter north edge of 162.432 um. Its 300
+signal pins lie on M5 from x = 2.172 to 159.900 um, and the clock pin is on M6
+at the middle of the edge (x = 81.216 um, y = 106.176 um).
+
+14.5 Top outline
+----------------
+
+The top keeps two rows of three partitions with the spine between them. The
+derivation is given below.
+
+=============================  =====================  ==============================================
+Item                           Size (um)              Rule
+=============================  =====================  ==============================================
+Partition                      162.432 x 106.380      from its abstract
+Column pitch                   164.592                partition + channel, on the 0.432 grid
+Channel                        2.160                  plain, no rows, no core straps
+Spine                          491.616 x 32.130       its height held by the 307 west pins
+Core                           491.616 x 244.890
+Core margin                    2.16                   as release 1.2
+Die                            495.936 x 249.210      aspect 1.99
+=============================  =====================  ==============================================
+
+Nothing but the spine's own wires crosses between two partitions of a row.
+In the routed release 1.2 top the channels held only fillers and taps, and
+the wires in them were 104 segments of 32 spine nets that dip less than
+1.2 um below or above the spine's edge. The compact channels are as wide as
+the core margin, the rows are cut across them from each partition
+(``MACRO_HALO_X``), and the core grid's M5 and M6 straps stop 2.16 um short
+of the partitions (``PARTITION_GRID_HALO``), because an M6 strap that ended
+0.069 um from a partition's M6 pin of the same net broke metal spacing at
+the first compact top. The spine keeps its height of 32.13 um, since the 307
+west pins, at two tracks on M4 and M6, take 30.6 um of it. The clock pin
+stays at mid-west on the spine's centre line. The aspect of the partition's
+core is chosen so that the die is about 2:1: with a partition core of w x h,
+3 (w + 4.32) + 2 x 2.16 + 4.32 = 2 (2 (h + 4.32) + 32.13 + 4.32), so
+w = (4 h + 68.58) / 3.
+
+14.6 IFFT placement
+-------------------
+
+At release 1.2 the thinnest path of flat timing at func SS, +1.7 ps on the
+layout tool's extraction, ran from ``u_ifft.column_q[2][5]`` to
+``u_ifft.u_second_stage.even_diff_q[19]``. Its time went to three causes.
+The column registers sit behind the IFFT's column clock gate, whose branch
+reached them 55 ps after the capture register's clock. Two hold buffers of
+61 ps stood at the capture register's D pin, although at the fast corner the
+hold slack of that pin was still +52.6 ps with them, so they were left from
+the repair on global routes. And the IFFT's registers spread over 222 um of
+the spine (10th to 90th percentile, x = 120.1 to 342.0 um), west of the
+spine's centre, where the twelve channel buses of the partitions meet.
+
+The compact top was laid out anew without any setting for the IFFT. Its
+IFFT registers still settle west of the centre (x = 88.9, 130.6 and 284.7 um
+at the 10th, 50th and 90th percentile, with the centre at 248.0 um), but the
+clock gate's branch and the hold buffers no longer meet on one path. On the
+same extraction, flat timing at func SS reads the figures below.
+
+=====================================================  ===============  ===============
+Path                                                   Release 1.2      Release 1.3
+=====================================================  ===============  ===============
+``column_q`` to ``u_second_stage.even_diff_q``         +1.7 ps          +101.2 ps
+Worst path into the IFFT                               +1.7 ps          +8.6 ps (twiddle
+                                                                        product, ``coeff_c_plus_s``
+                                                                        to ``product3_high``)
+Worst path of the top's own registers                  +1.7 ps          +5.5 ps (filter tap,
+                                                                        ``coeff0`` to ``tap0_q_high``)
+Flat timing at func SS                                 +1.7 ps          +5.5 ps
+=====================================================  ===============  ===============
+
+The IFFT was also held to the middle of the spine in a trial (a placement
+region from x = 205.7 to 290.3 um for its 1,562 registers and the 7,295
+cells whose loads all lie in it, released before repair and the clock
+tree). The IFFT's registers then settled at x = 213 to 281 um, the worst
+path of the top's own registers rose to +9.1 ps and flat timing to +6.4 ps,
+where a lane path of the partition limits it. The routed top of that trial
+had three M1 loops on two clock leaf nets, each a second via onto one clock
+pin, which the flow's routing check counts as wiring faults, and routing
+those nets again left them as they were. The trial was not taken.
+
+14.7 Top clock tree
+-------------------
+
+The top's tree is built as in section 2.10. In the first compact top the
+tree builder drove the clock gates of ``u_ifft.g_a_row[0]`` and ``[1]``,
+with three BUFx12f of the next level, from one BUFx4f 33 um away, and their
+clock pins saw 99.0 ps of slew at the slow corner and 72.2 ps at the typical
+one, against the tree's 60 ps. The builder aims its slew at register pins
+only, so the compact top's clock stage then changes the driver of every net
+into a clock gate whose clock pin is over 60 ps at the slow corner to a
+BUFx16f (``GATE_CLOCK_BUFFER``). It changed that one driver, and the worst
+clock-pin slew of registers, memories and gates fell to 54.2 ps at the
+typical corner.

@@ -498,8 +498,14 @@ Item                        Limit       Measure
 ``partition_insertion_C``   350 ps      from a partition's ``clk`` pin to its registers and
                                         memories, flat
 ``top_insertion_C``         250 ps      from ``clk`` to the partitions' ``clk`` pins, flat
-``partition_utilization``   63 %        cells, taps and macros of the final partition over
-                                        its core
+``partition_utilization``   the         the floorplan's measure: cells after the scan swap,
+                            outline's   padding, taps and end cells and macros of the
+                            bound       partition's floorplan DEF over its core; at most
+                                        63 % for the released outline, at least 70 % for
+                                        the compact one (``UTILIZATION_BOUND``)
+``top_utilization``         none        the same measure for the top, with its six
+                                        partitions, over the bounding box of its rows and
+                                        blocks; reported only
 ``clock_layers_partition``  none        trunk shapes off M5 and M6 (``check_clock_layers.py``)
 ``clock_layers_top``        none        trunk shapes off M6 and M7 (``check_clock_layers.py``)
 ``reserved_tracks``         none        M7 shapes on reserved tracks in the top's final DEF
@@ -527,6 +533,11 @@ flat timing       the present top, whose ``scan_in`` ports reach the           `
 targets           partition DEF with every cell on SLVT and half its rows      every own item fails
                   removed, flat clock reports with one flop 500 ps late, a
                   partition flop 200 ps late and one partition pin 60 ps late
+utilization       the released partition's 63 % floorplan judged with the      ``partition_utilization`` fails,
+                  compact outline's bound (``--outline compact``)              62.75 % against min 70 %
+                                                                               (run ``targets_02``)
+release digests   the digest list of ``release_04`` with one digest changed    that file FAIL, exit 1 (run
+                  by a character                                               ``release12_rebuild_01``)
 ================  ===========================================================  ==============================
 
 8 Equivalence

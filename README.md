@@ -28,6 +28,36 @@ Release 1.0 stays buildable from its own commit: `907f30a` holds the flow,
 constraints and records of `release_01`, whose partition views the view
 check failed (178 of 596 ports beyond 5 ps, `views_01`, `handoff_03`).
 
+## Release 1.3 (open)
+
+Release 1.3 is a derivative of release 1.2 in a smaller outline, for a chip
+that carries two of these blocks. Its function is release 1.2's, sample for
+sample: the partition comes from the frozen RTL's synthesis and the top from
+release 1.2's sources (`rtl/` with the patches of `eco/dac_iq/`). Both
+levels are laid out anew in `build/compact` (`OUTLINE=compact`), the
+partition at 90 % utilization by the floorplan's measure and the top about
+2:1 with 2.16 um channels without rows (Physical Description, section 14).
+Release 1.3 is not signed off yet.
+
+| Level | Release 1.2 die | Release 1.3 die | Goal |
+|---|---|---|---|
+| `beam_pair` | 189.216 x 129.060 um, 24,420 um2 | 162.432 x 106.380 um, 17,280 um2 | at most 22,000 um2 |
+| `downlink_synth` | 595.296 x 294.570 um, 175,356 um2 | 495.936 x 249.210 um, 123,592 um2 | at most 160,000 um2 |
+
+The partition's outline was chosen from nine trial floorplans judged at
+placement and global route (`compact_trials`); the figures of the first
+compact layouts of both levels are in `compact_layout_01`.
+
+Which command builds and signs off which release:
+
+| Command | Release | Build folder |
+|---|---|---|
+| `make signoff` | 1.3: both compact levels, their sign-off (`signoff/beam_pair_compact.toml`, `signoff/downlink_synth_compact.toml`) and every own check | `build/compact` |
+| `make handoff`, `make check-handoff` | 1.3: the compact levels' hand-off and its view check | `build/compact/handoff` |
+| `make signoff-release12` | 1.1 and 1.2 as before: the released levels, then the ECO top | `build/`, `build/eco` |
+| `make release12-layouts` | 1.2: rebuilds its three layouts and compares their files with the digests of `release_04` (`runs/release_04.digest`) | `build/` |
+| `make handoff-eco`, `make handoff-release11` | the hand-offs of releases 1.2 and 1.1 | `build/eco/handoff`, `build/handoff` |
+
 ## Release 1.2
 
 Release 1.2 lets software set the order and the spectral sense of the DAC
@@ -70,8 +100,8 @@ merged GDS in `build/eco/downlink_synth`:
   M8, M9, V7 and V8 unchanged, and exceptions only for the six new registers
   and the cells of the replaced cones. Its goals are at most 400 cells
   added and none moved.
-- `make signoff` builds and signs off release 1.1 and then, with `make
-  signoff-eco`, the release 1.2 top and its checks in `build/eco`, whose
+- `make signoff-release12` (at `4cb18c3`, `make signoff`) builds and signs
+  off release 1.1 and then, with `make signoff-eco`, the release 1.2 top and its checks in `build/eco`, whose
   partition is release 1.1's; `make signoff-eco` alone does the second half
   on a built release 1.1.
 
@@ -129,10 +159,11 @@ items of release 1.1 below, which hold for the release 1.2 top too:
   netlist against the patched RTL (`release_04`); against the frozen RTL it
   fails, with `apb_prdata[1]`, the read-back of `CTRL.IQ_SWAP`, differing
   (main build folder, with the files of `56117c1`). CI does not run it.
-- `flow/downlink_synth/eco.tcl` repeats the route stage's list of clock
-  trunk nets and the final stage's fill and save lines, so a change to
-  either stage has to be made twice; a shared procedure would change the
-  release 1.1 stage scripts, and was left for a later release.
+- `flow/downlink_synth/eco.tcl` repeated the route stage's list of clock
+  trunk nets and the final stage's fill and save lines at `4cb18c3`. Both
+  stand once now (`top_trunk_names` and `fill_and_save`), and `make
+  release12-layouts` rebuilt the three layouts equal to `release_04`'s after
+  the change.
 
 ## Release 1.1
 
@@ -304,7 +335,10 @@ the hand-off folder with its views checked against the layouts.
 
 ## Hand-off
 
-`make handoff` builds `build/handoff/` from the final layouts of both levels
+`make handoff` builds the hand-off of the newest release, release 1.3, in
+`build/compact/handoff/`, and `make handoff-release11` and `make
+handoff-eco` those of releases 1.1 and 1.2 in `build/handoff/` and
+`build/eco/handoff/`. Each is built from the final layouts of both levels
 and the parasitics of the sign-off runs, with a manifest of every file's
 size and checksum (`MANIFEST.tsv`); none of its files is committed. The
 Integration Notes, section 9, say what each is for.
@@ -352,12 +386,16 @@ review or a failing test.
 
 `make final views LEVEL=beam_pair` builds the partition from its RTL to GDS
 and writes its views; `make final LEVEL=downlink_synth` then builds the top.
-`make signoff` rebuilds both levels and runs the sign-off command on each,
+Both take the released outline of releases 1.1 and 1.2 in `build/`, and
+with `OUTLINE=compact` the compact outline of release 1.3 in
+`build/compact`, whose top needs `make eco-src OUTLINE=compact` too.
+`make signoff` signs off release 1.3 (section Release 1.3). `make
+signoff-release12` rebuilds the released levels and runs the sign-off command on each,
 then the project's own checks (`make own-checks`, which also writes the
 clock-tree layer and reserved-track reports to `build/reports/`), `make
 check-partition-views`, `make check-boundary-paths` and `make equiv` at
-each level; `make signoff SIGNOFF_FLAGS=--release` runs the sign-off at
-the release bars, as the releases did. Then `make handoff` builds the
+each level; `SIGNOFF_FLAGS=--release` runs either sign-off at the release
+bars, as the releases did. Then `make handoff` builds the
 hand-off folder, `make check-handoff` and `make check-partition-views`
 check its views, and `make check-boundary-paths` compares the top's slack
 with flat timing across the partition pins (section Hand-off). `make bench` runs the testbench, `make equiv LEVEL=...` the
@@ -369,6 +407,10 @@ layout repeats exactly only at the count that built it. On this machine
 empty build folder for release 1.1 alone (`release_02`), and 162 minutes
 with the release 1.2 top and its checks (`release_04`).
 
+`make trial-route OUTLINE=compact BUILD=build/trials/N
+OUTLINE_TRIAL=FILE` lays a trial floorplan out to the repair on global
+routes and maps its routing demand (run `compact_trials`).
+
 Release 1.2: `make eco` lays out the changed top as an ECO of the built
 release 1.1 top in `build/eco/downlink_synth`, `make signoff-eco` signs it
 off and runs the same checks on it in `build/eco`, `make handoff-eco` and
@@ -376,12 +418,14 @@ off and runs the same checks on it in `build/eco`, `make handoff-eco` and
 `build/eco/handoff`, and `make eco-bench`, `make eco-bench-frozen` and
 `make eco-mutants` run the bench of the change (Verification Plan, section
 5), and `make equiv LEVEL=downlink_synth_eco` proves the ECO's final
-netlist against the patched RTL. `make signoff` ends with `make
-signoff-eco`. `make -n signoff` and `make -n signoff-eco` are no dry runs:
+netlist against the patched RTL. `make signoff-release12` ends
+with `make signoff-eco`. `make -n signoff`, `make -n signoff-release12` and `make -n signoff-eco` are no dry runs:
 their recipes call make, so make runs them whole, sign-off included.
 
 The project needs the installed `signoff` command, which is its sign-off:
 `signoff run signoff/beam_pair.toml`, then `signoff run
 signoff/downlink_synth.toml` and `signoff run
-signoff/downlink_synth_eco.toml`. Only its verdict SIGNOFF PASS counts as signed
-off.
+signoff/downlink_synth_eco.toml` for release 1.2, `signoff run
+signoff/beam_pair_compact.toml` and `signoff run
+signoff/downlink_synth_compact.toml` for release 1.3. Only its verdict
+SIGNOFF PASS counts as signed off.
