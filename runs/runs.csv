@@ -73,3 +73,4 @@ release12_rebuild_01,2026-12-27,both,make release12-layouts: 13 of 13 files of r
 compact_layout_01,2026-12-27,both,first compact layouts: partition sign-off slack and electrical PASS (setup +14.6 ps hold +5.2 ps); top routed 0 violations after the grid halo; flat func SS +5.5 ps,+5.5,0.0,+6.1,0,0,,3c8bafe
 ci_12,2026-12-27,both,CI 23 passed 2 failed (2249 s) beside the compact sign-off: floorplan utilization window and top clock-gate slew,,,,,,,26382e8
 release12_rebuild_02,2026-12-27,both,make release12-layouts after the shared trunk and fill procedures and the gate clock setting: 13 of 13 files equal to release_04,,,,,,,43329c6
+ci_13,2026-12-27,both,CI 25 passed 0 failed (1745 s) beside the compact sign-off,,,,,,,e9e362a
