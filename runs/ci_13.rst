@@ -8,9 +8,9 @@ Continuous Integration, Run 13
 
 ``.ci/run`` ran with an empty ``HOME`` in a fresh clone of commit ``e9e362a``
 with an empty build folder, at the lowest CPU priority, beside the whole
-sign-off of the compact levels in the main build (``compact_01``; the
-partition's sign-off ended as CI began, and the top's ran with 12 jobs
-throughout). It took 1,745 s (29 minutes) and ended::
+sign-off of the compact levels in the main build (``compact_01``: the
+partition's sign-off with 8 jobs for the first half of the run, then the
+top's with 12). It took 1,745 s (29 minutes) and ended::
 
   25 passed, 0 listed misses, 0 failed
 

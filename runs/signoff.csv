@@ -17,6 +17,24 @@ beam_pair,setup_slack_ns,0.021493
 beam_pair,synth_cells,54748
 beam_pair,timed_endpoints,52332
 beam_pair,wire_length_um,343287
+beam_pair_compact,bench_active_streams,768
+beam_pair_compact,bench_busy_from_ns,2497.6
+beam_pair_compact,bench_busy_to_ns,8096
+beam_pair_compact,bench_dac_cycles_per_sample,4
+beam_pair_compact,bench_start_latency_cycles,75
+beam_pair_compact,bench_start_latency_spread_cycles,0
+beam_pair_compact,cell_area_um2,9263.96
+beam_pair_compact,core_area_um2,16136.9
+beam_pair_compact,die_area_um2,17279.5
+beam_pair_compact,excepted_endpoints,0
+beam_pair_compact,exceptions,4
+beam_pair_compact,hold_slack_ns,0.005154
+beam_pair_compact,period_ns,0.714
+beam_pair_compact,power_mw,163.168
+beam_pair_compact,setup_slack_ns,0.014642
+beam_pair_compact,synth_cells,54748
+beam_pair_compact,timed_endpoints,52332
+beam_pair_compact,wire_length_um,318709
 downlink_synth,bench_active_streams,768
 downlink_synth,bench_busy_from_ns,2497.6
 downlink_synth,bench_busy_to_ns,8096
