@@ -383,7 +383,11 @@ ps).
 Release 1.3 is the block of release 1.2 in a smaller outline. Its function,
 registers, ports and port budgets are those of release 1.2, and both levels
 are laid out anew (Floorplan and Power Plan, section 14). Release 1.3 is not
-yet signed off.
+yet released: its first whole sign-off (run ``compact_01``) passed both
+levels, and the partition views check (23 of 596 ports beyond 5 ps at SS)
+and the boundary path check (14 paths) failed, so the partition's views of
+this build must not be taken for timing closure at the chip level until
+that is closed.
 
 The outline is given below, beside that of release 1.2.
 

@@ -1013,7 +1013,12 @@ setup in hand and had no overflow and no failing endpoint after the repair
 on global routes, and the trial at 93 % did not place, because its cells
 and padding took 100.7 % of the rows. The densest trial that passed is the
 outline. Its rows are 97.5 % full with padding before the clock tree and the
-repairs, and every later stage fitted (section 14.7).
+repairs, and every later stage fitted. The routing demand map of that
+trial, from its route guides (run ``compact_trials``, trial 8), is shown
+below; red marks gcells near what their tracks hold, and the grey boxes are
+the macros.
+
+.. image:: images/beam_pair_compact_congestion.png
 
 14.3 Partition macros and channels
 ----------------------------------
@@ -1114,21 +1119,33 @@ spine's centre, where the twelve channel buses of the partitions meet.
 
 The compact top was laid out anew without any setting for the IFFT. Its
 IFFT registers still settle west of the centre (x = 88.9, 130.6 and 284.7 um
-at the 10th, 50th and 90th percentile, with the centre at 248.0 um), but the
-clock gate's branch and the hold buffers no longer meet on one path. On the
-same extraction, flat timing at func SS reads the figures below.
+at the 10th, 50th and 90th percentile, with the centre at 248.0 um). Flat
+timing at func SS on the same extraction reads the figures below, for the
+first compact top and for the compact top as signed off in run
+``compact_01``, whose clock stage changed the driver of two IFFT clock gates
+(section 14.7).
 
-=====================================================  ===============  ===============
-Path                                                   Release 1.2      Release 1.3
-=====================================================  ===============  ===============
-``column_q`` to ``u_second_stage.even_diff_q``         +1.7 ps          +101.2 ps
-Worst path into the IFFT                               +1.7 ps          +8.6 ps (twiddle
-                                                                        product, ``coeff_c_plus_s``
-                                                                        to ``product3_high``)
-Worst path of the top's own registers                  +1.7 ps          +5.5 ps (filter tap,
-                                                                        ``coeff0`` to ``tap0_q_high``)
-Flat timing at func SS                                 +1.7 ps          +5.5 ps
-=====================================================  ===============  ===============
+===================================  ============  ===============  ===============
+Figure                               Release 1.2   Release 1.3,     Release 1.3,
+                                                   first layout     ``compact_01``
+===================================  ============  ===============  ===============
+``column_q[2][5]`` to                +1.7 ps       +101.2 ps        +71.0 ps
+``u_second_stage.even_diff_q[19]``
+Worst path into the IFFT             +1.7 ps       +8.6 ps          +6.0 ps
+                                                   (``coeff_c_plus  (``column_q[3][1]``
+                                                   _s`` to          to ``u_second_
+                                                   ``product3``)    stage.odd_sum_q``)
+Worst path of the top's registers    +1.7 ps       +5.5 ps          +4.5 ps (filter
+                                                   (filter tap)     tap)
+Flat timing                          +1.7 ps       +5.5 ps          +4.5 ps
+===================================  ============  ===============  ===============
+
+In the signed-off compact top the column registers again end the IFFT's
+worst path, 4.3 ps better than at release 1.2. Its launch through the column
+clock gate reaches ``column_q[3][1]`` 47 ps after the capture register's
+clock, and a hold buffer of 27.7 ps stands on the path, the same two causes
+as at release 1.2. Balancing the column gate's branch against the second
+stage's registers is the next step for it.
 
 The IFFT was also held to the middle of the spine in a trial (a placement
 region from x = 205.7 to 290.3 um for its 1,562 registers and the 7,295

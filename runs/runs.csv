@@ -74,3 +74,4 @@ compact_layout_01,2026-12-27,both,first compact layouts: partition sign-off slac
 ci_12,2026-12-27,both,CI 23 passed 2 failed (2249 s) beside the compact sign-off: floorplan utilization window and top clock-gate slew,,,,,,,26382e8
 release12_rebuild_02,2026-12-27,both,make release12-layouts after the shared trunk and fill procedures and the gate clock setting: 13 of 13 files equal to release_04,,,,,,,43329c6
 ci_13,2026-12-27,both,CI 25 passed 0 failed (1745 s) beside the compact sign-off,,,,,,,e9e362a
+compact_01,2026-12-27,both,make signoff --record (compact): SIGNOFF PASS beam_pair_compact (28) and downlink_synth_compact (29); own checks pass but partition views (23 of 596 at SS) and boundary paths (14) fail,+9.4,0.0,+10.1,0,0,123592,43329c6

@@ -54,6 +54,25 @@ downlink_synth,setup_slack_ns,0.004999
 downlink_synth,synth_cells,33845
 downlink_synth,timed_endpoints,45102
 downlink_synth,wire_length_um,446657
+downlink_synth_compact,bench_active_streams,768
+downlink_synth_compact,bench_busy_from_ns,2497.6
+downlink_synth_compact,bench_busy_to_ns,8096
+downlink_synth_compact,bench_dac_cycles_per_sample,4
+downlink_synth_compact,bench_start_latency_cycles,75
+downlink_synth_compact,bench_start_latency_spread_cycles,0
+downlink_synth_compact,cell_area_um2,7592
+downlink_synth_compact,core_area_um2,15530.1
+downlink_synth_compact,die_area_um2,123592
+downlink_synth_compact,excepted_endpoints,1281
+downlink_synth_compact,exceptions,17
+downlink_synth_compact,hold_slack_ns,0.01011
+downlink_synth_compact,max_delays_ns,10.714
+downlink_synth_compact,period_ns,0.714
+downlink_synth_compact,power_mw,1002.39
+downlink_synth_compact,setup_slack_ns,0.009417
+downlink_synth_compact,synth_cells,33927
+downlink_synth_compact,timed_endpoints,45126
+downlink_synth_compact,wire_length_um,398798
 downlink_synth_eco,bench_active_streams,768
 downlink_synth_eco,bench_busy_from_ns,2497.6
 downlink_synth_eco,bench_busy_to_ns,8096

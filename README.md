@@ -37,7 +37,25 @@ release 1.2's sources (`rtl/` with the patches of `eco/dac_iq/`). Both
 levels are laid out anew in `build/compact` (`OUTLINE=compact`), the
 partition at 90 % utilization by the floorplan's measure and the top about
 2:1 with 2.16 um channels without rows (Physical Description, section 14).
-Release 1.3 is not signed off yet.
+Release 1.3 is not released yet. Its first whole sign-off, `compact_01`
+(`make signoff SIGNOFF_FLAGS=--record` at `43329c6`, daily bars, in the main
+build folder), gave SIGNOFF PASS for both compact levels, and the project's
+own checks passed but for two, which stand in `signoff/pending`:
+
+- `make check-partition-views`: 23 of 596 ports of the compact partition
+  beyond 5 ps at SS (3 at TT, none at FF), the worst `scan_in[0]`'s required
+  time, 9.45 ps early for setup.
+- `make check-boundary-paths`: 14 paths beyond 5 ps, two in the functional
+  mode at SS (the views 6.10 and 5.47 ps under flat timing, on the safe side)
+  and the scan hops between partitions in the shift mode (8.5 to 9.3 ps over,
+  on slacks above 9,300 ps).
+
+Their cause in the compact partition is not yet found, and they are the next
+work, with the IFFT's column paths (below). The release run from a clean
+checkout with `--release`, and the hand-off check, have not run for release
+1.3; release 1.2's whole sign-off has not run since these changes, while
+`make release12-layouts` rebuilt its three layouts equal to `release_04`'s
+(`release12_rebuild_02`).
 
 | Level | Release 1.2 die | Release 1.3 die | Goal |
 |---|---|---|---|
@@ -46,7 +64,38 @@ Release 1.3 is not signed off yet.
 
 The partition's outline was chosen from nine trial floorplans judged at
 placement and global route (`compact_trials`); the figures of the first
-compact layouts of both levels are in `compact_layout_01`.
+compact layouts of both levels are in `compact_layout_01`. The figures of
+`compact_01` beside those of release 1.2 (`release_04`):
+
+| Figure | Release 1.2 (`release_04`) | Release 1.3 (`compact_01`) |
+|---|---|---|
+| Setup, func SS, sign-off: partition, top | +21.5 ps, +8.3 ps | +14.6 ps, +9.4 ps |
+| Hold, func FF, sign-off: partition, top | +7.8 ps, +9.5 ps | +5.2 ps, +10.1 ps |
+| Flat timing, func SS (own check) | +1.7 ps | +4.5 ps |
+| Clock insertion at SS; top clock at the partition pins | 422.1 ps; 224.0 ps | 417.8 ps; 228.0 ps |
+| Power with the partitions; static drop, partition and top | 1,004.0 mW; 0.55 %, 1.15 % | 1,002.4 mW; 0.63 %, 1.41 % |
+| SLVT share of the block | 12.6 % | 12.6 % |
+| Partition utilization, floorplan's measure | 62.75 % | 89.58 % |
+
+![Release 1.3 compact top, routed](doc/images/downlink_synth_compact_final.png)
+
+What is open in release 1.3 beside the two misses above:
+
+- The IFFT's worst path runs again from the column registers into the
+  second stage (+6.0 ps flat at func SS): the column clock gate's branch
+  reaches them 47 ps after the capture clock, and a 27.7 ps hold buffer
+  stands on the path (Physical Description, section 14.6). Holding the
+  IFFT to the spine's centre gained 0.9 ps of flat timing in a trial but
+  left three M1 loops on clock leaf nets, and was not taken.
+- Parts of lanes 0 and 3 are placed on the far side of their context
+  stacks (654 and 564 registers), and the partition's rows are 97.5 %
+  full with padding before the clock tree and repair.
+- The sign-off command's equivalence check of the compact top left 357 of
+  33,527 compare points (the DAC's gain product) to random simulation;
+  the project's own proof of the same netlist is a full one.
+- The congestion maps of the trials (`scripts/congestion_map.py`) are an
+  estimate from route guides that leaves out power straps and the
+  router's derating.
 
 Which command builds and signs off which release:
 
