@@ -20,6 +20,7 @@ named by commit.
 
 | Release | Commit | Run behind its figures | Verdict |
 |---|---|---|---|
+| 1.3 (open) | not released | `compact_01`: `make signoff SIGNOFF_FLAGS=--record` at `43329c6` in the main build folder, daily bars | SIGNOFF PASS for both compact levels; the partition views check and the boundary path check fail (listed in `signoff/pending`); no release run yet |
 | 1.2 | `4cb18c3` | `release_04`: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `4cb18c3`, which signs off release 1.1 again and then the release 1.2 top, then `make handoff-eco` and `make check-handoff-eco` | SIGNOFF PASS at the release bars for the partition, the release 1.1 top and the release 1.2 top; every own check, the partition views check, the boundary path check and the equivalence proofs passed on both tops; the release 1.2 hand-off views passed (0 of 670) |
 | 1.1 | `de89007` | `release_02`: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `0ace1d0`, then the hand-off and its checks; `de89007` changes only the top views' correction of the hand-off, and the hand-off ran again there | SIGNOFF PASS at both levels at the release bars; every own check, the partition views check and the boundary path check passed; the top's hand-off views passed at `de89007` (they failed at `0ace1d0`, 16 of 670) |
 | 1.0 | `907f30a` | `release_01`: the same from a clean checkout of `1f36a51`, whose layouts `907f30a` keeps | SIGNOFF PASS at both levels at the release bars; the partition views check failed (178 of 596), listed |
@@ -51,9 +52,10 @@ own checks passed but for two, which stand in `signoff/pending`:
   on slacks above 9,300 ps).
 
 Their cause in the compact partition is not yet found, and they are the next
-work, with the IFFT's column paths (below). The release run from a clean
-checkout with `--release`, and the hand-off check, have not run for release
-1.3; release 1.2's whole sign-off has not run since these changes, while
+work, with the IFFT's column paths (below). `make handoff` built the compact hand-off (31 files) and `make
+check-handoff` failed it on `scan_out[0]`'s hold arrival, 5.38 ps early in
+the view at SS (`handoff_04`, listed). The release run from a clean
+checkout with `--release` has not run for release 1.3; release 1.2's whole sign-off has not run since these changes, while
 `make release12-layouts` rebuilt its three layouts equal to `release_04`'s
 (`release12_rebuild_02`).
 
