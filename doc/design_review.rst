@@ -320,7 +320,7 @@ gives the risks of the derivative and the test or run that answers each.
        the repair on global routes with hold buffers in, no overflow and no
        failing setup endpoint; the densest trial that passes is taken.
      - run ``compact_trials``: nine trials, four of them also routed in
-       detail; the compact sign-off runs of both levels
+       detail; run ``compact_01``: SIGNOFF PASS at both compact levels
    * - C3
      - The top's ``[[macro]] beam_pair`` entry in the shared top settings
        points every top configuration at one partition, so the compact top
@@ -329,7 +329,8 @@ gives the risks of the derivative and the test or run that answers each.
      - The entry stands in each top configuration, and the compact top's
        names the compact partition's views, GDS and sign-off report.
      - ``signoff validate`` of all five configurations; the compact top's
-       sign-off reads ``build/compact/beam_pair`` (its report lists the files)
+       sign-off in run ``compact_01`` read the compact partition's views,
+       GDS and report
    * - C4
      - A flow or constraint change for the compact outline moves a layout of
        release 1.2, which stays a released product.
@@ -339,12 +340,14 @@ gives the risks of the derivative and the test or run that answers each.
        1.2's three layouts from the current tree and compares them with the
        digests of ``release_04``'s files.
      - ``make release12-layouts`` (final DEFs, netlists, GDS, partition views
-       and abstract against ``runs/release_04.digest``) and a whole sign-off
-       of release 1.2 after the changes
+       and abstract against ``runs/release_04.digest``; runs
+       ``release12_rebuild_01`` and ``02``, 13 of 13 equal); a whole sign-off
+       of release 1.2 after the changes has not run yet
    * - C5
      - CI that lays out three layouts of release 1.2 beside two of release
        1.3 takes about 45 minutes.
      - low
      - CI lays out and early-checks release 1.3 only and keeps its other
        steps; release 1.2's layouts are covered by ``make release12-layouts``.
-     - a recorded CI run beside a sign-off, within about 30 minutes
+     - run ``ci_13``: 25 passed beside the compact sign-off ``compact_01``,
+       1,745 s
