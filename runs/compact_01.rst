@@ -97,7 +97,16 @@ The functional-mode views are pessimistic where they differ, so the top's
 sign-off rests on them on the safe side there, but both checks fail their
 5 ps bound, and both misses stand in ``signoff/pending``. The released
 partition's views passed both checks at 63 % (``release_04``). Their cause
-in the compact partition was not found in this run.
+in the compact partition was not found in this run. What was read: the
+partition's port nets are short (2.7 to 5.5 um from each of these pins to
+its buffer), so the port wires are not the cause. ``evt_stale`` and
+``ing_credit`` are each launched by one register, and the view's arrivals
+of both sides lie 4.8 to 8.5 ps after the layout's; for ``scan_in[0]`` the
+view's required times lie 9.45 ps (setup) and 6.84 ps (hold) after the
+layout's. Not yet examined: whether the launch table of the views stage,
+which is timed on the flow's own extraction, and the sign-off parasitics
+give these registers different clock arrivals, and whether the input ports'
+arcs need the correction that the output arcs get.
 
 5 IFFT
 ======
