@@ -544,7 +544,7 @@ listed below, as the floorplan stage measures them from the cell LEF.
 Term                                   Area (um2)    Derivation
 =====================================  ============  ============================================
 Standard cells after the scan swap     8,857         54,748 cells, 12,601 of them scan flops
-Padding                                795           27,219 cells with five or more signal pins,
+Padding                                795           27,255 cells with five or more signal pins,
                                                      two sites of 0.0146 um2 each
 Taps and end cells                     84            2,891 cells of 0.0292 um2
 Macros                                 4,737         12 x 102.1, 2 x 1,404.5 and 1 x 702.2
