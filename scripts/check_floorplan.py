@@ -13,6 +13,8 @@ import sys
 import tomllib
 from pathlib import Path
 
+from check_clock_layers import PADDED_PIN_COUNT, lef_masters as lef_pin_counts
+
 ROOT = Path(__file__).resolve().parent.parent
 PLATFORM = Path(os.environ.get("PLATFORM_DIR",
                                os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
@@ -26,7 +28,6 @@ RESET_FLOPS = re.compile(r"^DFFASR")
 # far from the target: the outline is snapped up, and placement adds buffers.
 UTILIZATION_BELOW = 1.0
 UTILIZATION_ABOVE = 2.0
-PADDED_PIN_COUNT = 5
 SITE_AREA = 0.054 * 0.27
 
 
@@ -69,7 +70,7 @@ def read_lef_sizes(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                cells[name] = {"class": "CORE", "pins_x": [], "signal_pins": 0}
+                cells[name] = {"class": "CORE", "pins_x": []}
             elif name is None:
                 continue
             elif words[0] == "CLASS" and pin is None:
@@ -79,11 +80,8 @@ def read_lef_sizes(paths):
             elif words[0] == "PIN":
                 pin = words[1]
                 use = "SIGNAL"
-                cells[name]["signal_pins"] += 1
             elif words[0] == "USE" and pin is not None:
-                use = words[1].rstrip(";")
-                if use in ("POWER", "GROUND"):
-                    cells[name]["signal_pins"] -= 1
+                use = words[1]
             elif words[0] == "RECT" and pin is not None and use == "SIGNAL":
                 cells[name]["pins_x"].append((float(words[1]) + float(words[3])) / 2)
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
@@ -192,7 +190,7 @@ def layer_index(name):
     return LAYER_ORDER.index(name) if name in LAYER_ORDER else -1
 
 
-def check_common(checks, level, settings, design, cells, limits):
+def check_common(checks, level, settings, design, cells, pins, limits):
     units = design["units"]
     components = design["components"]
 
@@ -204,7 +202,7 @@ def check_common(checks, level, settings, design, cells, limits):
     rows = [c for c in components.values() if cells.get(c[0], {}).get("class") == "CORE"]
     blocks = [c for c in components.values() if cells.get(c[0], {}).get("class") == "BLOCK"]
     cell_area = sum(cells[c[0]]["size"][0] * cells[c[0]]["size"][1] for c in rows)
-    cell_area += 2 * SITE_AREA * sum(1 for c in rows if cells[c[0]]["signal_pins"] >= PADDED_PIN_COUNT)
+    cell_area += 2 * SITE_AREA * sum(1 for c in rows if pins[c[0]][1] >= PADDED_PIN_COUNT)
     macro_area = sum(cells[c[0]]["size"][0] * cells[c[0]]["size"][1] for c in blocks)
     margin = float(settings.get("CORE_MARGIN", 0))
     x0, y0, x1, y1 = (v / units for v in design["die"])
@@ -415,6 +413,7 @@ def main():
         for lef, _ in zip(*[iter(tcl_list(settings.get("BLOCK_VIEWS", "")))] * 2):
             lefs.append(ROOT / lef)
         cells = read_lef_sizes(lefs)
+        pins = lef_pin_counts(lefs)
         design = read_def(def_file)
     except (OSError, subprocess.CalledProcessError, AttributeError, KeyError) as error:
         print(f"FAIL  inputs                   {error}")
@@ -422,7 +421,7 @@ def main():
 
     checks = Checks()
     print(f"{args.level}: {def_file}")
-    check_common(checks, args.level, settings, design, cells, limits)
+    check_common(checks, args.level, settings, design, cells, pins, limits)
     if args.level == "beam_pair":
         check_beam_pair(checks, settings, design, cells)
     else:

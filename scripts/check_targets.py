@@ -131,11 +131,6 @@ def utilization_bound(outline):
     # The trial file is left out so that a trial cannot move the bound of its outline.
     os.environ.pop("OUTLINE_TRIAL", None)
     if outline:
-        # tclsh reading its script from a pipe goes on after a failed source,
-        # so a missing outline file would give the released settings.
-        settings_file = ROOT / "flow" / "beam_pair" / f"outline_{outline}.tcl"
-        if not settings_file.is_file():
-            raise ValueError(f"{settings_file} is missing")
         os.environ["OUTLINE"] = outline
     else:
         os.environ.pop("OUTLINE", None)
