@@ -134,13 +134,11 @@ def main():
         for gx in range(box[0] // size, box[2] // size):
             for gy in range(box[1] // size, box[3] // size):
                 blocked[(gx, gy)] |= layers
-    demand = [[0.0] * nx for _ in range(ny)]
     usage = [[0.0] * nx for _ in range(ny)]
     for gy in range(ny):
         for gx in range(nx):
             cap = sum(full[layer] for layer in LAYERS if layer not in blocked[(gx, gy)])
             use = sum(len(cover.get((layer, gx, gy), ())) for layer in LAYERS)
-            demand[gy][gx] = use
             usage[gy][gx] = use / cap if cap else (2.0 if use else 0.0)
 
     # Picture: north up, macros outlined in grey.
