@@ -292,6 +292,14 @@ What is not signed off, or is a listed miss:
 
 The figures below come from these runs, each with a record in `runs/`:
 
+- `compact_01`, `compact_trials`, `compact_layout_01`, `handoff_04`: release
+  1.3's sign-off at `43329c6`, trials and first layouts, and hand-off
+  (section Release 1.3)
+- `release12_rebuild_01` and `_02`: `make release12-layouts` at `3c8bafe`
+  and `43329c6`, 13 of 13 files equal to `release_04`'s
+- `ci_14`: `.ci/run` on a fresh clone of `63064f6`, with an empty `HOME`
+  (`ci_13` passed on `e9e362a` beside the compact sign-off; `ci_12` on
+  `26382e8` failed two steps of the compact levels, mended since)
 - `release_04`: `make signoff SIGNOFF_FLAGS=--release` from a clean
   checkout of `4cb18c3`, release 1.1 again and then the release 1.2 top,
   and the release 1.2 hand-off and its check; its release 1.1 verdicts and
@@ -368,10 +376,10 @@ byte for byte, to that of `release_02`).
 | Reserved M7 tracks | no shape on one | 0 of 2,326 tracks | `release_02` | met |
 | Cell padding | one site beside cells of five or more signal pins | no padded cell closer than its padding | `release_02` | met |
 | SLVT share, all cells | at most 28% | 12.6% | `release_02` | met |
-| Partition utilization | 63% | 61.4% | `release_02` | met |
+| Partition utilization | 63% | 61.4% by the final layout's cells, taps and macros; 62.75% by the floorplan's measure with padding, which the targets check now reads (`targets_02`) | `release_02` | met |
 | Scan shift through every chain | pattern out unchanged or inverted | 4 partition and 8 top chains, 86,217 flops | `release_02` | met |
 | Equivalence, final netlist to RTL | proved | proved at both levels | `release_02` | met |
-| CI | green, about 30 minutes | 26 passed, 0 failed, 25 minutes on an idle machine, with the release 1.2 bench and ECO (35 minutes beside the release run in `ci_08`) | `ci_11` | met |
+| CI | green, about 30 minutes | 25 passed, 0 failed, 26 minutes on an idle machine, laying out release 1.3's compact levels, with the release 1.2 bench (29 minutes beside the compact sign-off in `ci_13`); release 1.2's layouts are covered by `make release12-layouts` | `ci_14` at `63064f6` | met |
 
 What is closed: the specification, the reference model, the RTL of both
 levels at full size with `LANES = 4` (768 streams, 90 SRAM macros), the
