@@ -270,11 +270,13 @@ help:
 
 FORCE:
 
-# ---------------------------------------------------------------- release 1.2 sources
-# Release 1.2 is a change of the top made as an ECO of the routed release 1.1
-# layout. rtl/ and tb/ stay those of release 1.1, and the change stands as
-# patches in eco/dac_iq/, which are applied to copies in $(ECO)/src.
-ECO_PATCHES := $(sort $(wildcard eco/dac_iq/*.patch))
+# ---------------------------------------------------------------- patched sources
+# rtl/ and tb/ stay the frozen sources of release 1.1. Each later change of
+# the top stands as a set of patches in eco/SET/, and the sets are applied in
+# the order of PATCH_SETS to copies in $(ECO)/src: the output order and sign
+# of release 1.2 (dac_iq), then one gain for both rails of a sample (out_gain).
+PATCH_SETS  := dac_iq out_gain
+ECO_PATCHES := $(foreach set,$(PATCH_SETS),$(sort $(wildcard eco/$(set)/*.patch)))
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/applied $(ECO)/design.json
@@ -286,8 +288,20 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(shell find rtl tb -type f)
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	sha256sum $(ECO_PATCHES) < /dev/null > $@
 
-# The bench of release 1.2 adds one run for the change.
-ECO_RUNS := dac_order
+# Each set adds a bench run for its change.
+dac_iq_RUNS   := dac_order
+out_gain_RUNS := gain_order
+ECO_RUNS      := $(foreach set,$(PATCH_SETS),$($(set)_RUNS))
+
+# The RTL before a set's change: the RTL patches of the sets ahead of it.
+sets_before = $(if $(filter $(1),$(firstword $(2))),,$(firstword $(2)) $(call sets_before,$(1),$(wordlist 2,$(words $(2)),$(2))))
+
+$(ECO)/before/%/applied: $(ECO_PATCHES) $(shell find rtl -type f)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	for set in $(call sets_before,$*,$(PATCH_SETS)); do patch -p1 -s -d $(@D) < eco/$$set/rtl.patch || exit 1; done
+	sha256sum $(foreach set,$(call sets_before,$*,$(PATCH_SETS)),eco/$(set)/rtl.patch) < /dev/null > $@
 
 $(ECO)/design.json: design.json scripts/eco_design.py $(ECO_SRC)/applied
 	python3 scripts/eco_design.py design.json --source $(ECO_SRC) $(addprefix --run test=,$(ECO_RUNS)) -o $@
