@@ -78,14 +78,11 @@ xcheck: $(POPPY_LIST) $(BENCH_CASES)
 	[ $$code -eq 0 ] && grep -q '^BENCH PASS' $(BENCH_DIR)/xcheck.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/xcheck.log
 
 # the reset runs from random two-state contents of every flop and memory of the design
-# The design's own assertions are dropped here, because they hold only once a
-# reset has reached the partitions, three cycles after the top's; every other
-# run keeps them.
 random-start: $(POPPY_LIST) $(BENCH_CASES)
 	@status=0; \
 	for seed in $(POPPY_SEEDS); do for run in reset_both reset_core; do \
 	  poppy sim -f $(POPPY_LIST) --top $(BENCH_TOP) --seed $$seed --threads 4 --two-state=random:$$seed \
-	    --two-state-module downlink_synth --two-state-no-assert +test=$$run +period_ns=$(BENCH_PERIOD) \
+	    --two-state-module downlink_synth +test=$$run +period_ns=$(BENCH_PERIOD) \
 	    > $(BENCH_DIR)/random-start.$$run.$$seed.log 2>&1; \
 	  code=$$?; \
 	  if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $(BENCH_DIR)/random-start.$$run.$$seed.log \
@@ -108,31 +105,44 @@ eco-bench: eco-src
 	@$(MAKE) --no-print-directory bench BENCH_RTL_ROOT=$(ECO_SRC) BENCH_TB_ROOT=$(ECO_SRC) \
 	  BENCH_DIR=$(ECO_BENCH_DIR) BENCH_RUNS="$(BENCH_RUNS) $(ECO_RUNS)"
 
-# The changed bench on the frozen RTL of rtl/. Each run of the change must end
-# with BENCH FAIL and the checks' own error lines, which shows that its cases
-# see the change. A build failure, a crash or a watchdog end fails the target.
+# The patched bench on the RTL before each change (make $(ECO)/before/SET/applied).
+# Each run that a set adds must end with BENCH FAIL and the checks' own error
+# lines there, which shows that its cases see the change. A build failure, a
+# crash or a watchdog end fails the target.
 eco-bench-frozen: eco-src
-	@$(MAKE) --no-print-directory $(ECO_FROZEN_DIR)/obj/$(BENCH_TOP) BENCH_TB_ROOT=$(ECO_SRC) BENCH_DIR=$(ECO_FROZEN_DIR)
 	@status=0; \
-	for run in $(ECO_RUNS); do \
-	  log=$(ECO_FROZEN_DIR)/$$run.log; \
-	  $(ECO_FROZEN_DIR)/obj/$(BENCH_TOP) +verilator+seed+1 +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	  grep -E '^(ERROR|MISMATCH)' $$log | head -40; grep -E '^BENCH' $$log; \
-	  if grep -q '^BENCH FAIL [0-9]* errors' $$log && grep -qE '^(ERROR|MISMATCH)' $$log; then \
-	    echo "$$run fails on the frozen RTL, as it must"; \
-	  else \
-	    echo "$$run does not fail on the frozen RTL with errors of its checks"; status=1; \
-	  fi; \
+	for set in $(PATCH_SETS); do \
+	  $(MAKE) --no-print-directory $(ECO)/before/$$set/applied || exit 1; \
+	  $(MAKE) --no-print-directory $(ECO_FROZEN_DIR)/$$set/obj/$(BENCH_TOP) BENCH_RTL_ROOT=$(ECO)/before/$$set \
+	    BENCH_TB_ROOT=$(ECO_SRC) BENCH_DIR=$(ECO_FROZEN_DIR)/$$set || exit 1; \
+	  for run in $$($(MAKE) --no-print-directory -s print-runs SET=$$set); do \
+	    log=$(ECO_FROZEN_DIR)/$$set/$$run.log; \
+	    $(ECO_FROZEN_DIR)/$$set/obj/$(BENCH_TOP) +verilator+seed+1 +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    grep -E '^(ERROR|MISMATCH)' $$log | head -40; grep -E '^BENCH' $$log; \
+	    if grep -q '^BENCH FAIL [0-9]* errors' $$log && grep -qE '^(ERROR|MISMATCH)' $$log; then \
+	      echo "$$run fails on the RTL before $$set, as it must"; \
+	    else \
+	      echo "$$run does not fail on the RTL before $$set with errors of its checks"; status=1; \
+	    fi; \
+	  done; \
 	done; exit $$status
 
-# Mutants of the lines that the RTL patch adds or changes, all behind one
-# run-time select in an instrumented copy, so that the bench is built once.
-# ECO_MUTANT_FLAGS takes --runs or --cases. The check must fail on the cases
-# that tests/gen_cases.py --without-windows writes, because they judge no
-# sample.
-eco-mutants: eco-src
-	python3 scripts/eco_mutants.py instrument --patch eco/dac_iq/rtl.patch --source $(ECO_SRC) --out $(ECO_MUTANTS)
-	@$(MAKE) --no-print-directory $(ECO_MUTANTS)/bench/obj/$(BENCH_TOP) BENCH_RTL_ROOT=$(ECO_MUTANTS)/src \
-	  BENCH_TB_ROOT=$(ECO_MUTANTS)/src BENCH_DIR=$(ECO_MUTANTS)/bench
-	python3 scripts/eco_mutants.py run --out $(ECO_MUTANTS) --bench $(ECO_MUTANTS)/bench/obj/$(BENCH_TOP) \
-	  --period $(BENCH_PERIOD) --jobs $(BENCH_JOBS) $(ECO_MUTANT_FLAGS)
+.PHONY: print-runs
+print-runs:
+	@echo $($(SET)_RUNS)
+
+# Mutants of the lines that each set's RTL patch adds or changes, all behind
+# one run-time select in an instrumented copy, so that the bench is built once
+# a set. SET_MUTANT_RUNS gives a set's runs in order. ECO_MUTANT_FLAGS takes
+# --runs or --cases. The check must fail on the cases that tests/gen_cases.py
+# --without-windows writes, because they judge no sample.
+out_gain_MUTANT_RUNS := gain_order,dac_order,reset_both,reset_core,ingress_rules,reset_presetn,reset_apb,reset_pulse
+
+eco-mutants: $(foreach set,$(PATCH_SETS),eco-mutants-$(set))
+
+eco-mutants-%: eco-src
+	python3 scripts/eco_mutants.py instrument --patch eco/$*/rtl.patch --source $(ECO_SRC) --out $(ECO_MUTANTS)/$*
+	@$(MAKE) --no-print-directory $(ECO_MUTANTS)/$*/bench/obj/$(BENCH_TOP) BENCH_RTL_ROOT=$(ECO_MUTANTS)/$*/src \
+	  BENCH_TB_ROOT=$(ECO_MUTANTS)/$*/src BENCH_DIR=$(ECO_MUTANTS)/$*/bench
+	python3 scripts/eco_mutants.py run --out $(ECO_MUTANTS)/$* --bench $(ECO_MUTANTS)/$*/bench/obj/$(BENCH_TOP) \
+	  --period $(BENCH_PERIOD) --jobs $(BENCH_JOBS) $(if $($*_MUTANT_RUNS),--runs $($*_MUTANT_RUNS)) $(ECO_MUTANT_FLAGS)
