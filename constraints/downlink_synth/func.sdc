@@ -86,9 +86,9 @@ set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
 set_input_delay 0 -clock clk  [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
 
-# rst_n is asserted asynchronously and only clears the first stages of the
-# core reset synchronizer. Bound it to one clk period so that both stages
-# clear in the same cycle, and leave hold to the synchronizer.
+# rst_n is asserted asynchronously and clears both stages of the core reset
+# synchronizer. Bound it to one clk period so that both stages clear in the
+# same cycle, and leave hold to the synchronizer.
 set_max_delay 714 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -90,8 +90,11 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clock
 
 # ---------------------------------------------------------------- clk and pclk crossings
 # The functional crossings stay asynchronous in shift, since the handshake
-# logic is unchanged. Scan chains never cross between the two clocks, so no
-# shift path is lost to these bounds.
+# logic is unchanged. The one chain that passes the pclk flops enters and
+# leaves them through the lock-up latches scan_lockup_pclk_in and
+# scan_lockup_pclk_out, and the hold false path below removes the hold check
+# on those two hops. The latches give them half a shift period of hold margin
+# (Timing Constraints, section 5).
 set_max_delay 714 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
