@@ -12,9 +12,9 @@ EQUIV_THREADS  := 4
 EQUIV_BUDGET_S ?= 2400
 
 # ---------------------------------------------------------------- settings by level
-# A pseudo-level such as downlink_synth_eco names its module in LEVEL_TOP,
-# its layout's folder in LEVEL_LAYOUT and the synthesis whose operator
-# choices its own follows in LEVEL_LIKE.
+# A pseudo-level names its module in LEVEL_TOP, its layout's folder in
+# LEVEL_LAYOUT and the synthesis whose operator choices its own follows in
+# LEVEL_LIKE.
 equiv_layout = $(or $($(1)_LAYOUT),$(BUILD)/$(1))
 
 beam_pair_EQUIV_CLOCKS      := clk
@@ -33,12 +33,6 @@ downlink_synth_EQUIV_X      := dont_care
 # because the partition's own proof shows that nothing but its scan flops
 # reads it while scan_en is low.
 downlink_synth_EQUIV_CUT    := beam_pair.scan_in
-
-# The release 1.2 top is proved like the release 1.1 top.
-downlink_synth_eco_EQUIV_CLOCKS := $(downlink_synth_EQUIV_CLOCKS)
-downlink_synth_eco_EQUIV_RESETS := $(downlink_synth_EQUIV_RESETS)
-downlink_synth_eco_EQUIV_X      := $(downlink_synth_EQUIV_X)
-downlink_synth_eco_EQUIV_CUT    := $(downlink_synth_EQUIV_CUT)
 
 # The reset is held for its specified minimum of 16 core clock cycles.
 EQUIV_HELD          := scan_en test_mode

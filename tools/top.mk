@@ -24,15 +24,3 @@ $(BUILD)/downlink_synth/route.odb: $(BUILD)/downlink_synth/route.sha
 	rm -f $(@D)/route.time
 	$(TOP_LAYOUT_ENV) $(TIMED) $(@D)/route.time laypnr -exit flow/downlink_synth/route.tcl > $(@D)/route.log 2>&1 \
 	  || { tail -20 $(@D)/route.log; exit 1; }
-
-# ---------------------------------------------------------------- release 1.2 ECO
-# The ECO stage reads the release 1.1 top's final database as its start.
-ECO_LAYOUT_ENV = LEVEL=downlink_synth RESULTS=$(ECO_TOP) PLATFORM_DIR=$(PLATFORM_DIR) \
-                 THREADS=$(call layout_threads,downlink_synth) SDC=$(call SDC_FUNC,downlink_synth) \
-                 LAYOUT_HOOKS=$(LAYOUT_HOOKS) TOP_LAYOUT_HOOKS=$(TOP_LAYOUT_HOOKS) ECO_EDITS=$(ECO_TOP)/edits.tsv
-
-$(ECO_TOP)/final.odb: $(ECO_TOP)/eco.sha
-	rm -f $(@D)/eco.time
-	cp $(BUILD)/downlink_synth/final.odb $(@D)/start.odb
-	$(ECO_LAYOUT_ENV) $(TIMED) $(@D)/eco.time laypnr -exit flow/downlink_synth/eco.tcl > $(@D)/eco.log 2>&1 \
-	  || { tail -20 $(@D)/eco.log; exit 1; }
