@@ -53,19 +53,14 @@ downlink_synth_BLACKBOXES := beam_pair
 downlink_synth_LIBS       := $(MACRO_LIBS) $(BUILD)/beam_pair/views/SS.lib
 downlink_synth_LEFS       := $(MACRO_LEFS) $(BUILD)/beam_pair/views/abstract.lef
 
-# Release 1.2 is built in a build folder of its own, $(ECO), from patched
-# sources in $(ECO_SRC).
+# Every top is built from the patched sources that make eco-src writes to
+# $(ECO_SRC) in its build folder: rtl/ with the patch sets of eco/. The
+# partition is the frozen RTL of rtl/.
 ECO     := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
-ECO_TOP := $(ECO)/downlink_synth
 
-# The derivative's top is release 1.2's: the top's sources with the patches
-# of eco/dac_iq/, as make eco-src writes them to $(ECO_SRC) in its own build
-# folder. Its partition is the frozen release 1.1 RTL in the new outline.
-ifneq ($(OUTLINE),)
 downlink_synth_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(downlink_synth_RTL))
 $(BUILD)/synth/downlink_synth/inputs.sha: $(ECO_SRC)/applied
-endif
 
 SDC_FUNC  = constraints/$(or $($(1)_TOP),$(1))/func.sdc
 SDC_MODES = $(wildcard constraints/$(1)/*.sdc)
@@ -306,74 +301,6 @@ $(ECO)/before/%/applied: $(ECO_PATCHES) $(shell find rtl -type f)
 $(ECO)/design.json: design.json scripts/eco_design.py $(ECO_SRC)/applied
 	python3 scripts/eco_design.py design.json --source $(ECO_SRC) $(addprefix --run test=,$(ECO_RUNS)) -o $@
 
-# ---------------------------------------------------------------- release 1.2 synthesis
-# The changed top is synthesized as a level of its own from the patched
-# copy, with the settings and partition views of the release 1.1 top.
-downlink_synth_eco_TOP        := downlink_synth
-downlink_synth_eco_RTL         = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(downlink_synth_RTL))
-downlink_synth_eco_BLACKBOXES := $(downlink_synth_BLACKBOXES)
-downlink_synth_eco_LIBS       := $(downlink_synth_LIBS)
-downlink_synth_eco_LEFS       := $(downlink_synth_LEFS)
-downlink_synth_eco_LIKE       := $(BUILD)/synth/downlink_synth/choices.txt
-# Its layout, which the project's own equivalence proof (make equiv) reads.
-downlink_synth_eco_LAYOUT     := $(ECO_TOP)
-
-# The operators are built as in the release 1.1 synthesis, whose report of
-# them comes with its netlist, so that the equivalence check can pair the
-# unchanged logic with the layout's.
-$(BUILD)/synth/downlink_synth/choices.txt: $(BUILD)/synth/downlink_synth/netlist.v ;
-
-$(BUILD)/synth/downlink_synth_eco/inputs.sha: $(ECO_SRC)/applied $(downlink_synth_eco_LIKE)
-
-# ---------------------------------------------------------------- release 1.2 layout
-# The ECO starts from the routed and filled release 1.1 top. eco_cones.py
-# lists the fan-in cones of the changed and new registers of the new
-# netlist, less the gates that the layout already has, and the old gates
-# that only fed the changed registers; the ECO stage (flow/downlink_synth/
-# eco.tcl) makes those edits with every start cell locked, places the new
-# cells, repairs only them and routes incrementally. $(ECO) is laid out as
-# a build folder of its own, whose partition is the release 1.1 partition.
-ECO_NETLIST := $(BUILD)/synth/downlink_synth_eco/netlist.v
-ECO_CHANGES := eco/dac_iq/changes.tsv
-FLOW_ECO    := $(FLOW_SETUP) $(addprefix flow/common/,scenes.tcl clock_nets.tcl scan.tcl scan_chains.tcl fill.tcl) \
-               $(addprefix flow/downlink_synth/,config.tcl finish.tcl trunk_nets.tcl eco.tcl) $(LAYOUT_HOOKS) $(TOP_LAYOUT_HOOKS)
-
-$(ECO)/beam_pair:
-	mkdir -p $(ECO)
-	ln -sfn ../beam_pair $@
-
-$(ECO_TOP)/edits.tsv: $(ECO_NETLIST) $(BUILD)/downlink_synth/final.odb $(ECO_CHANGES) flow/common/eco_cones.py
-	mkdir -p $(@D)
-	python3 flow/common/eco_cones.py --new $(ECO_NETLIST) --layout $(BUILD)/downlink_synth/final.v \
-	  --changes $(ECO_CHANGES) --prefix eco_dac_iq --inserted 'scan_lockup_*' -o $@ > $(@D)/edits.log \
-	  || { cat $(@D)/edits.log; rm -f $@; exit 1; }
-	cat $(@D)/edits.log
-
-$(ECO_TOP)/eco.sha: $(ECO_TOP)/edits.tsv $(BUILD)/downlink_synth/final.odb $(TOP_VIEWS) FORCE | $(ECO)/beam_pair
-	$(call stamp,$@,$< $(BUILD)/downlink_synth/final.odb $(call SDC_MODES,downlink_synth) $(TOP_VIEWS) $(FLOW_ECO))
-
-$(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb flow/downlink_synth/merge_gds.py $(BUILD)/beam_pair/final.gds
-	klayout -zz -r flow/downlink_synth/merge_gds.py -rd def_file=$(ECO_TOP)/final.def -rd gds_file=$@ \
-	  -rd platform=$(PLATFORM_DIR) -rd partition=beam_pair -rd partition_lef=$(BUILD)/beam_pair/views/abstract.lef \
-	  -rd partition_gds=$(BUILD)/beam_pair/final.gds > $(ECO_TOP)/gds.log 2>&1 \
-	  || { tail -20 $(ECO_TOP)/gds.log; rm -f $@; exit 1; }
-
-$(ECO_TOP)/final.png: $(ECO_TOP)/final.odb flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEVEL=downlink_synth PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO_TOP)/final.def IMAGE=$@ ROUTED=1 \
-	  openroad -exit -no_init flow/common/picture.tcl > $(ECO_TOP)/picture_final.log 2>&1
-
-# The cells that the ECO added and removed, drawn on the die.
-$(ECO_TOP)/eco_cells.png: $(ECO_TOP)/final.odb scripts/eco_picture.py
-	$(or $(PYTHON_EXE),python3) scripts/eco_picture.py $(BUILD)/downlink_synth/final.def $(ECO_TOP)/final.def \
-	  --block-size $$(awk '/^MACRO beam_pair/ { on = 1 } on && $$1 == "SIZE" { print $$2 "," $$4; exit }' \
-	    $(BUILD)/beam_pair/views/abstract.lef) \
-	  --registers u_apb.iq_swap u_dac.swap_stage u_dac.swap_local -o $@ > $(ECO_TOP)/eco_cells.log
-
-.PHONY: eco eco-synth
-eco-synth: $(ECO_NETLIST)
-eco: $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds $(ECO_TOP)/final.png $(ECO_TOP)/eco_cells.png
-
-
 # ---------------------------------------------------------------- own checks
 # Scan shift, flat timing, the targets that sign-off does not measure and
 # the two layout rule reports, on the final layouts of both levels.
@@ -448,30 +375,41 @@ own-checks:
 	exit $$status
 
 # ---------------------------------------------------------------- sign-off
-# make signoff signs off the newest release, release 1.3: the release 1.2
-# function laid out anew in the compact outline, in $(COMPACT). Both levels
-# are built from their sources to GDS, the partition from the frozen RTL and
-# the top from the patched sources of release 1.2, then the sign-off command
-# runs on each level, the partition first, and then the project's own checks
-# on both, the partition views check and the equivalence proof of each level
-# among them, so that no run signs the top off on partition views that
-# disagree with the partition's layout. The top is laid out while the
-# partition's sign-off runs. Each step runs whatever the one before it gave,
-# and the target fails if any of them did.
-# make signoff-release12 signs off release 1.2 as before: every level of
-# release 1.1 in $(BUILD), with its sign-off and checks, then the release
-# 1.2 top, an ECO of the release 1.1 top, with its sign-off and the same
-# checks. There the release 1.1 checks run while the release 1.2 top is laid
-# out and signed off, which leaves one whole sign-off at a time.
+# make signoff signs off the newest release, release 1.2.1, in $(BUILD): the
+# partition of release 1.1 and the top laid out anew from the patched
+# sources. Both levels are built from their sources to GDS, then the
+# sign-off command runs on each level, the partition first, and then the
+# project's own checks on both, the partition views check and the
+# equivalence proof of each level among them, so that no run signs the top
+# off on partition views that disagree with the partition's layout, and the
+# bench checks of the patch sets. The top is laid out while the partition's
+# sign-off runs. Each step runs whatever the one before it gave, and the
+# target fails if any of them did.
+# make signoff-compact does the same for the compact outline of release 1.3
+# in $(COMPACT).
 # SIGNOFF_FLAGS=--release makes every run the release's.
 SIGNOFF_JOBS     ?= 8
 TOP_SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS    ?=
 COMPACT          := build/compact
-COMPACT_CHECKS   := own-checks check-partition-views check-boundary-paths
+RELEASE_CHECKS   := own-checks check-partition-views check-boundary-paths
+PATCH_CHECKS     := eco-bench-frozen eco-mutants
 
-.PHONY: signoff signoff-compact signoff-release12 compact-links
-signoff: signoff-compact
+.PHONY: signoff signoff-compact compact-links
+signoff:
+	@mkdir -p $(BUILD)/logs; status=0; \
+	$(MAKE) --no-print-directory final views eco-src LEVEL=beam_pair || status=1; \
+	$(MAKE) --no-print-directory final LEVEL=downlink_synth > $(BUILD)/logs/signoff_top_layout.log 2>&1 & top=$$!; \
+	signoff run signoff/beam_pair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$top || { status=1; tail -20 $(BUILD)/logs/signoff_top_layout.log; }; \
+	signoff run signoff/downlink_synth.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	{ failed=0; \
+	  for check in $(RELEASE_CHECKS) $(PATCH_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
+	  $(MAKE) --no-print-directory equiv LEVEL=beam_pair || failed=1; \
+	  $(MAKE) --no-print-directory equiv LEVEL=downlink_synth || failed=1; \
+	  exit $$failed; } > $(BUILD)/logs/signoff_checks.log 2>&1 || status=1; \
+	cat $(BUILD)/logs/signoff_checks.log; \
+	exit $$status
 
 signoff-compact:
 	@mkdir -p $(COMPACT)/logs; status=0; \
@@ -482,7 +420,7 @@ signoff-compact:
 	wait $$top || { status=1; tail -20 $(COMPACT)/logs/signoff_top_layout.log; }; \
 	signoff run signoff/downlink_synth_compact.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	{ failed=0; $(MAKE) --no-print-directory compact-links OUTLINE=compact || failed=1; \
-	  for check in $(COMPACT_CHECKS); do $(MAKE) --no-print-directory $$check OUTLINE=compact || failed=1; done; \
+	  for check in $(RELEASE_CHECKS); do $(MAKE) --no-print-directory $$check OUTLINE=compact || failed=1; done; \
 	  $(MAKE) --no-print-directory equiv LEVEL=beam_pair OUTLINE=compact || failed=1; \
 	  $(MAKE) --no-print-directory equiv LEVEL=downlink_synth OUTLINE=compact || failed=1; \
 	  exit $$failed; } > $(COMPACT)/logs/signoff_checks.log 2>&1 || status=1; \
@@ -495,84 +433,6 @@ compact-links:
 	mkdir -p $(COMPACT)/signoff
 	ln -sfn ../../signoff/beam_pair_compact $(COMPACT)/signoff/beam_pair
 	ln -sfn ../../signoff/downlink_synth_compact $(COMPACT)/signoff/downlink_synth
-
-signoff-release12:
-	@mkdir -p $(BUILD)/logs; status=0; \
-	$(MAKE) --no-print-directory final views LEVEL=beam_pair || status=1; \
-	$(MAKE) --no-print-directory final LEVEL=downlink_synth > $(BUILD)/logs/signoff_top_layout.log 2>&1 & top=$$!; \
-	signoff run signoff/beam_pair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	wait $$top || { status=1; tail -20 $(BUILD)/logs/signoff_top_layout.log; }; \
-	signoff run signoff/downlink_synth.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	{ failed=0; $(MAKE) --no-print-directory own-checks || failed=1; \
-	  $(MAKE) --no-print-directory check-partition-views || failed=1; \
-	  $(MAKE) --no-print-directory check-boundary-paths || failed=1; \
-	  $(MAKE) --no-print-directory equiv LEVEL=beam_pair || failed=1; \
-	  $(MAKE) --no-print-directory equiv LEVEL=downlink_synth || failed=1; \
-	  exit $$failed; } > $(BUILD)/logs/signoff_checks.log 2>&1 & checks=$$!; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	wait $$checks || status=1; cat $(BUILD)/logs/signoff_checks.log; \
-	exit $$status
-
-# ---------------------------------------------------------------- release 1.2 rebuild
-# release12-layouts rebuilds the three layouts of release 1.2 (partition,
-# release 1.1 top and its ECO) in $(BUILD) from the current tree and
-# compares their final DEFs, netlists and GDS and the partition's views and
-# abstract with the digests of the files that release 1.2 signed off
-# (runs/release_04.digest, written by release12-digest from that run's build
-# folder). GDS files are compared with their record dates set to zero.
-RELEASE12_FILES   := $(addprefix beam_pair/,final.def final.v final.gds views/abstract.lef \
-                       $(foreach corner,$(VIEW_CORNERS),views/$(corner).lib)) \
-                     $(addprefix downlink_synth/,final.def final.v final.gds) \
-                     $(addprefix eco/downlink_synth/,final.def final.v final.gds)
-RELEASE12_DIGESTS := runs/release_04.digest
-RELEASE12_FROM    ?= $(BUILD)
-
-.PHONY: release12-layouts release12-digest
-release12-layouts:
-	$(MAKE) --no-print-directory final views LEVEL=beam_pair
-	$(MAKE) --no-print-directory final LEVEL=downlink_synth
-	$(MAKE) --no-print-directory eco
-	python3 scripts/release_digest.py check --build $(BUILD) --digests $(RELEASE12_DIGESTS)
-
-release12-digest:
-	python3 scripts/release_digest.py write --build $(RELEASE12_FROM) --digests $(RELEASE12_DIGESTS) \
-	  --source "the build folder of run release_04" $(RELEASE12_FILES)
-
-# signoff-eco signs off the release 1.2 top on a built release 1.1 and runs
-# the project's checks on it in its own build folder, $(ECO), where the
-# partition's layout and sign-off are those of release 1.1.
-ECO_SIGNOFF := $(BUILD)/signoff/downlink_synth_eco
-
-.PHONY: signoff-eco eco-checks eco-links
-signoff-eco:
-	@status=0; \
-	$(MAKE) --no-print-directory eco eco-src || exit 1; \
-	signoff run signoff/downlink_synth_eco.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	exit $$status
-
-eco-links: $(ECO)/beam_pair
-	mkdir -p $(ECO)/signoff $(ECO)/synth
-	ln -sfn ../../signoff/beam_pair $(ECO)/signoff/beam_pair
-	ln -sfn ../../signoff/downlink_synth_eco $(ECO)/signoff/downlink_synth
-	ln -sfn ../../synth/downlink_synth_eco $(ECO)/synth/downlink_synth
-
-# The hand-off of the release 1.2 top and its check, in $(ECO)/handoff.
-.PHONY: handoff-eco check-handoff-eco
-handoff-eco: eco-links
-	$(MAKE) --no-print-directory handoff-folder BUILD=$(ECO)
-
-check-handoff-eco: eco-links
-	$(MAKE) --no-print-directory check-handoff-folder BUILD=$(ECO)
-
-eco-checks: eco-links
-	@status=0; \
-	$(MAKE) --no-print-directory own-checks BUILD=$(ECO) || status=1; \
-	$(MAKE) --no-print-directory check-boundary-paths BUILD=$(ECO) || status=1; \
-	$(MAKE) --no-print-directory eco-bench-frozen || status=1; \
-	$(MAKE) --no-print-directory eco-mutants || status=1; \
-	$(MAKE) --no-print-directory equiv LEVEL=downlink_synth_eco || status=1; \
-	exit $$status
 
 # ---------------------------------------------------------------- rule reports
 # The clock-tree layer and reserved-track reports of the hand-off, read from
@@ -626,21 +486,22 @@ time_views = SOURCE=block OUT=$(3)/block_$$corner.tsv SDC=constraints/$(1)/func.
              WRAPPER=$(3)/wrapper.v WRAPPER_TOP=$(1)_wrapper \
                $(call view_timing,$(1),$(2)) > $(3)/view_$$corner.log 2>&1 || exit 1;
 
-# make handoff and check-handoff serve the newest release, release 1.3;
-# handoff-release11 and check-handoff-release11 those of $(BUILD). Each
-# runs handoff-folder or check-handoff-folder on its build folder.
-.PHONY: handoff check-handoff handoff-release11 check-handoff-release11 handoff-folder check-handoff-folder help-handoff
+# make handoff and check-handoff serve the newest release, release 1.2.1,
+# in $(BUILD); handoff-compact and check-handoff-compact the compact outline
+# of release 1.3. Each runs handoff-folder or check-handoff-folder on its
+# build folder.
+.PHONY: handoff check-handoff handoff-compact check-handoff-compact handoff-folder check-handoff-folder help-handoff
 handoff:
-	$(MAKE) --no-print-directory compact-links handoff-folder OUTLINE=compact
-
-check-handoff:
-	$(MAKE) --no-print-directory compact-links check-handoff-folder OUTLINE=compact
-
-handoff-release11:
 	$(MAKE) --no-print-directory handoff-folder
 
-check-handoff-release11:
+check-handoff:
 	$(MAKE) --no-print-directory check-handoff-folder
+
+handoff-compact:
+	$(MAKE) --no-print-directory compact-links handoff-folder OUTLINE=compact
+
+check-handoff-compact:
+	$(MAKE) --no-print-directory compact-links check-handoff-folder OUTLINE=compact
 
 handoff-folder: $(HANDOFF_INPUTS)
 	python3 scripts/handoff/assemble.py --build $(FINISHED) --work $(HANDOFF_WORK) \
@@ -709,10 +570,8 @@ check-boundary-paths:
 
 help: help-handoff
 help-handoff:
-	@echo "make signoff signs off release 1.3 (compact outline, $(COMPACT)); make signoff-release12 signs off releases 1.1 and 1.2"
-	@echo "make handoff builds release 1.3's hand-off in $(COMPACT)/handoff; make check-handoff times its top views against the layout"
-	@echo "make handoff-release11 and check-handoff-release11 do the same for the release 1.1 levels in $(BUILD)"
+	@echo "make signoff signs off release 1.2.1 in $(BUILD); make signoff-compact signs off release 1.3 (compact outline, $(COMPACT))"
+	@echo "make handoff builds release 1.2.1's hand-off in $(BUILD)/handoff; make check-handoff times its top views against the layout"
+	@echo "make handoff-compact and check-handoff-compact do the same for the compact levels in $(COMPACT)"
 	@echo "make check-partition-views times the partition's flow views against its layout"
-	@echo "make handoff-eco and check-handoff-eco do what make handoff and check-handoff do, for the release 1.2 top in $(ECO)"
-	@echo "make eco lays out the release 1.2 top as an ECO of the release 1.1 top; make signoff-eco signs it off and runs its checks"
 	@echo "make check-boundary-paths sets the top's view slack beside flat slack across the partition pins"

@@ -1,7 +1,8 @@
-# downlink_synth: sign-off configuration of the top level
+# downlink_synth: sign-off configuration of the top level, released outline
+# (release 1.2.1), built from the patched sources that make eco-src writes
 
 include = ["signoff/downlink_synth.limits.toml", "signoff/downlink_synth.common.toml"]
-design = "design.json"
+design = "build/eco/design.json"
 patience = 4
 
 [files]
@@ -9,7 +10,7 @@ synth = "build/synth/downlink_synth/netlist.v"
 def = "build/downlink_synth/final.def"
 gds = "build/downlink_synth/final.gds"
 
-# Hardened partition: the release 1.1 partition's layout, views and sign-off
+# Hardened partition: the released partition's layout, views and sign-off
 
 [[macro]]
 name = "beam_pair"

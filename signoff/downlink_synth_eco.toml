@@ -1,4 +1,6 @@
-# downlink_synth_eco: sign-off configuration of the release 1.2 top
+# downlink_synth_eco: sign-off configuration of the release 1.2 top, an ECO
+# of the routed release 1.1 top. This tree no longer builds that ECO: it
+# runs at commit 89afb77 (make signoff-release12).
 
 include = ["signoff/downlink_synth.limits.toml", "signoff/downlink_synth.common.toml"]
 name = "downlink_synth_eco"
