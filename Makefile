@@ -362,6 +362,13 @@ check-targets:
 	  --top-floorplan $(BUILD)/downlink_synth/floorplan.def $(addprefix --lef ,$(TARGET_LEFS)) \
 	  --flat-clock $(CHECKS)/flat $(if $(OUTLINE),--outline $(OUTLINE))
 
+# The partition's utilization alone, from its floorplan, against the
+# specification's 63 % and its outline's own bound.
+.PHONY: check-utilization
+check-utilization: $(BUILD)/beam_pair/floorplan.odb
+	python3 scripts/check_targets.py --utilization-only --partition-floorplan $(BUILD)/beam_pair/floorplan.def \
+	  $(addprefix --lef ,$(KIT_LEFS) $(MACRO_LEFS)) $(if $(OUTLINE),--outline $(OUTLINE))
+
 # Earlier results are removed first, so that a level without a final layout
 # fails rather than passing on an old run.
 own-checks:

@@ -16,6 +16,10 @@ from check_floorplan import ROOT, level_settings, tcl_list
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 HERE = os.path.dirname(os.path.abspath(__file__))
 
+# The specification starts every partition at 63 % utilization. Each outline
+# is held to it, whatever bound its own settings give.
+START_UTILIZATION_PCT = 63.0
+
 
 class Judge:
     def __init__(self):
@@ -24,7 +28,7 @@ class Judge:
     def item(self, key, passed, text):
         verdict = "PASS" if passed else "FAIL"
         self.failed += not passed
-        print(f"{verdict:5s} {key:28s} {text}")
+        print(f"{verdict:5s} {key:30s} {text}")
 
     def missing(self, key, what):
         self.item(key, False, f"cannot be judged: {what}")
@@ -170,16 +174,53 @@ def run_report(command):
     return done.returncode, (done.stdout + done.stderr).strip().splitlines()
 
 
+def judge_utilization(judge, args, masters, sites):
+    """The partition's utilization by the floorplan's measure, against the
+    specification's 63 % and against the bound of its outline's settings."""
+    # The floorplan's measure, on which the outline was sized: the scan swap
+    # and the taps are in the floorplan DEF, and no buffer is yet.
+    pins = lef_pin_counts(args.lef)
+    outline = args.outline or "released"
+    try:
+        sense, bound, target = utilization_bound(args.outline)
+    except (OSError, ValueError, subprocess.CalledProcessError) as error:
+        sense = None
+        detail = getattr(error, "stderr", "") or ""
+        print(f"      {outline} outline settings: {error} {detail.strip()}".rstrip())
+    try:
+        plan = read_layout(args.partition_floorplan, masters, sites, pins)
+    except (OSError, ValueError, KeyError, AttributeError) as error:
+        plan = None
+        print(f"      partition floorplan: {error}")
+    if not plan:
+        judge.missing("partition_utilization", args.partition_floorplan)
+        judge.missing("partition_utilization_outline", args.partition_floorplan)
+        return
+    value = utilization(plan)
+    where = (f"{value:.2f} % of {plan['core'][0]:.3f} x {plan['core'][1]:.3f} um ({area_terms(plan)} um2 "
+             f"at the floorplan; one layout for all six)")
+    judge.item("partition_utilization", value <= START_UTILIZATION_PCT,
+               f"{where} against the specification's start at {START_UTILIZATION_PCT:.0f} % ({outline} outline)")
+    if sense:
+        held = value <= bound if sense == "max" else value >= bound
+        judge.item("partition_utilization_outline", held,
+                   f"{value:.2f} % against {sense} {bound:.0f} % ({outline} outline, CORE_UTILIZATION {target})")
+    else:
+        judge.missing("partition_utilization_outline", f"no bound in the {outline} outline's settings")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--partition-def", required=True)
-    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--partition-def")
+    parser.add_argument("--top-def")
     parser.add_argument("--partition-floorplan", required=True, help="partition DEF of the floorplan stage")
-    parser.add_argument("--top-floorplan", required=True, help="top DEF of the floorplan stage")
+    parser.add_argument("--top-floorplan", help="top DEF of the floorplan stage")
+    parser.add_argument("--utilization-only", action="store_true",
+                        help="judge only the partition's utilization, from its floorplan")
     parser.add_argument("--outline", default=os.environ.get("OUTLINE") or None,
                         help="derivative outline whose settings give the utilization bound")
     parser.add_argument("--lef", action="append", default=[], help="technology, cell, macro and partition LEF")
-    parser.add_argument("--flat-clock", required=True, help="folder of the flat runs' clock_CORNER.tsv")
+    parser.add_argument("--flat-clock", help="folder of the flat runs' clock_CORNER.tsv")
     parser.add_argument("--corners", default="SS,TT,FF")
     parser.add_argument("--max-slvt-pct", type=float, default=28.0)
     parser.add_argument("--max-insertion-ps", type=float, default=650.0)
@@ -188,8 +229,15 @@ def main():
     parser.add_argument("--partition-layers", default="M5,M6")
     parser.add_argument("--top-layers", default="M6,M7")
     args = parser.parse_args()
+    if not args.utilization_only:
+        for option in ("partition_def", "top_def", "top_floorplan", "flat_clock"):
+            if getattr(args, option) is None:
+                parser.error(f"--{option.replace('_', '-')} is required without --utilization-only")
     judge = Judge()
     masters, sites = lef_masters(args.lef)
+    if args.utilization_only:
+        judge_utilization(judge, args, masters, sites)
+        sys.exit(1 if judge.failed else 0)
 
     # ------------------------------------------------------------ threshold voltage share
     layouts = {}
@@ -217,31 +265,8 @@ def main():
         judge.missing("slvt_share", "a final layout is missing or unreadable" + alone)
 
     # ------------------------------------------------------------ utilization
-    # The floorplan's measure, on which the outline was sized: the scan swap
-    # and the taps are in the floorplan DEF, and no buffer is yet.
+    judge_utilization(judge, args, masters, sites)
     pins = lef_pin_counts(args.lef)
-    outline = args.outline or "released"
-    try:
-        sense, bound, target = utilization_bound(args.outline)
-    except (OSError, ValueError, subprocess.CalledProcessError) as error:
-        sense = None
-        detail = getattr(error, "stderr", "") or ""
-        print(f"      {outline} outline settings: {error} {detail.strip()}".rstrip())
-    try:
-        plan = read_layout(args.partition_floorplan, masters, sites, pins)
-    except (OSError, ValueError, KeyError, AttributeError) as error:
-        plan = None
-        print(f"      partition floorplan: {error}")
-    if plan and sense:
-        value = utilization(plan)
-        held = value <= bound if sense == "max" else value >= bound
-        judge.item("partition_utilization", held,
-                   f"{value:.2f} % of {plan['core'][0]:.3f} x {plan['core'][1]:.3f} um against {sense} "
-                   f"{bound:.0f} % ({outline} outline, CORE_UTILIZATION {target}; {area_terms(plan)} um2 "
-                   f"at the floorplan; one layout for all six)")
-    else:
-        judge.missing("partition_utilization",
-                      f"{args.partition_floorplan}" if not plan else f"no bound in the {outline} outline's settings")
 
     try:
         plan = read_layout(args.top_floorplan, masters, sites, pins)
