@@ -33,7 +33,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement; each partition's scan inputs are then driven by the cell before them in the top's chain rather than by the top's scan_in ports, and are held in the comparison because nothing but the partition's scan flops reads them while scan_en is low"
 
 [[retimed]]
-registers = ["u_filter.*"]
+registers = ["u_filter.g_phase*.chain_even_live*", "u_filter.g_phase*.chain_odd_live*"]
 reason = "the even and odd live-flag chains of each filter phase hold equal values from reset on, and synthesis keeps one register for each equal pair; the equivalence checker proves the netlist equal to the RTL"
 
 # Derates: the partition's timing views were written under the partition's
