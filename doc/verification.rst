@@ -217,7 +217,8 @@ reset and the DAC data is compared with the model. The run was seen to fail on
 a scratch copy of the RTL in which the router's credit counters had lost their
 reset: ``s_axis_tready`` was unknown from 119 cycles after the start.
 ``make random-start`` runs ``reset_both`` and ``reset_core`` from random
-two-state contents of every flop and memory of the design, with seeds 1 to 3.
+two-state contents of every flop and memory of the design, with seeds 1 to 3
+and the design's assertions on, since each waits for a reset of six cycles.
 
 3.2 Mutants that no port shows
 ------------------------------
