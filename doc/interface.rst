@@ -23,10 +23,11 @@ the router while its partition's ingress buffer is full, and the beats behind
 it wait too, so a busy partition can slow the others. A partition takes at
 most one beat every two cycles.
 
-``s_axis_tdest`` is the stream number, 0 to 767, and ``s_axis_tuser`` the beat
-kind of the specification's section 5.1 (symbol word, descriptor first half,
-second half). Beats of kind 3 and beats with a stream number of 768 or more
-are dropped and counted in ``CNT_BAD_BEAT``.
+``s_axis_tdest`` is the stream number, 0 to ``6 S_p - 1``, and ``s_axis_tuser``
+the beat kind of the specification's section 5.1 (symbol word, descriptor first
+half, second half). Beats of kind 3 and beats with a stream number of ``6 S_p``
+or more (specification section 4.7, 768 at ``LANES = 4`` and 960 at
+``LANES = 5``) are dropped and counted in ``CNT_BAD_BEAT``.
 
 1.2 Descriptors
 ---------------
@@ -214,7 +215,7 @@ Address    Name               Domain  Access  Reset         Function
 0x118      ``CNT_LATE``       clk     RO      0x00000000    late descriptors and missed starts
 0x11C      ``CNT_UNDERRUN``   clk     RO      0x00000000    packets aborted for a missing symbol
 0x120      ``CNT_STALE``      clk     RO      0x00000000    stale symbol words discarded
-0x124      ``CNT_BAD_BEAT``   clk     RO      0x00000000    beats of kind 3 or stream 768 and above
+0x124      ``CNT_BAD_BEAT``   clk     RO      0x00000000    beats of kind 3 or stream ``6 S_p`` and above
 0x128      ``CNT_CLEAR``      clk     WO      --            write 1 to bit n to clear counter n (0x110 + 4n)
 =========  =================  ======  ======  ============  ==================================================
 

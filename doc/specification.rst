@@ -122,7 +122,8 @@ Port                        Dir   Width    Function                             
 ``s_axis_tdata``            in    128      ingress beat                               285 ps
 ``s_axis_tvalid``           in    1        ingress beat valid                         285 ps
 ``s_axis_tready``           out   1        ingress ready                              285 ps
-``s_axis_tdest``            in    10       stream number 0 to 767                     285 ps
+``s_axis_tdest``            in    10       stream number 0 to ``6 S_p - 1``           285 ps
+                                           (section 4.7)
 ``s_axis_tuser``            in    2        beat kind (section 5.1)                    285 ps
 ``time_base``               in    64       time base in ``clk`` cycles                390 ps
 ``dac_i``                   out   16       DAC in-phase sample                        250 ps
@@ -303,8 +304,9 @@ number ``s = S_p p + 32 l + k``. Lanes ``0`` to ``ceil(LANES/2) - 1`` feed beam
 5          960        3 + 2    1     1     15 + 3
 =========  =========  =======  ====  ====  ===========================
 
-Stream numbers at or above ``6 S_p`` are dropped by the ingress router. With
-three lanes on a beam the beam sum can exceed the channel range and saturates.
+Stream numbers at or above ``6 S_p`` are dropped by the ingress router and
+counted in ``CNT_BAD_BEAT``. With three lanes on a beam the beam sum can exceed
+the channel range and saturates.
 
 4.8 Beam accumulators
 ---------------------
