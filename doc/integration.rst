@@ -203,9 +203,9 @@ the core-domain registers once ``STATUS.CORE_RESET`` reads zero.
 8 Test
 ======
 
-Every flip-flop of the block is a scan flip-flop, except the asynchronous
-first stage of each of the four reset synchronizers, which stays off the
-chains. The test ports select the two modes listed below.
+Every flip-flop of the block is a scan flip-flop, except the two asynchronous
+stages of each of the four reset synchronizers, which stay off the chains.
+The test ports select the two modes listed below.
 
 =========  ===========  =============  ==============================================
 Mode       ``scan_en``  ``test_mode``  Use

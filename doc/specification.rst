@@ -75,9 +75,9 @@ Reset         Level       Behaviour                                            M
 ============  ==========  ===================================================  ===================
 
 Every flip-flop is a scan flip-flop with a synchronous reset, because the
-kit's scan flip-flop has no asynchronous reset. Only the first stage of each
-reset synchronizer has an asynchronous reset, and it stays off the scan chains.
-``test_mode`` bypasses the reset synchronizers so that the resets are
+kit's scan flip-flop has no asynchronous reset. Only the two stages of each
+reset synchronizer have an asynchronous reset, and they stay off the scan
+chains. ``test_mode`` bypasses the reset synchronizers so that the resets are
 controllable during scan shift. The ``clock_gate`` wrapper ORs the local
 synchronous reset into its enable, so that every gated register sees each
 reset. ``scan_en`` drives the test enable of every clock gate.
