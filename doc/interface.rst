@@ -54,7 +54,9 @@ First half, both entries hold descriptors          dropped and counted; the stre
                                                    anew
 Second half, the stream has a pending entry        stored; the descriptor becomes valid
 Second half, no pending entry (orphan)             dropped and counted
-Descriptor with ``nsym = 0``                       dropped and counted when it is read for arming
+Descriptor with ``nsym = 0``                       dropped when it is read for arming and counted
+                                                   once, in ``CNT_DESC_DROP``, also when it is
+                                                   late
 =================================================  ==============================================
 
 Every count above goes to ``CNT_DESC_DROP``. A descriptor that is late at
