@@ -86,8 +86,8 @@ after the moment is stored.
 Space                                      Free at the latest
 =========================================  =========================================================
 Descriptor entry of packet P               256 cycles after the stream becomes idle with P next
-                                           (the end of the previous packet, or P's second half
-                                           if the stream was idle)
+                                           (the instant ``32f`` of the previous packet's last
+                                           sample, or P's second half if the stream was idle)
 Word ``w`` of a packet                     256 cycles after the first sample of symbol
                                            ``10w + 8``; for the packet's last word, 256 cycles
                                            after the first sample of its last symbol but one,
