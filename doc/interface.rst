@@ -96,11 +96,12 @@ Word ``w`` of a packet                     256 cycles after the first sample of 
 Words of a dropped or aborted packet       256 cycles after the next packet of the stream is armed
 =========================================  =========================================================
 
-A packet must start at least 320 cycles after its second half is accepted, and
-at least 320 cycles after the last sample of the stream's previous packet.
-Each packet of a stream must carry the tag of the stream's previous packet
-plus one, modulo 16, whether or not that packet was played, so that the words
-of a dropped packet never match the next fifteen packets.
+A packet must start at least 320 cycles after its second half is accepted and
+at least 320 cycles after the last sample of the stream's previous packet, and
+its first symbol word must be accepted at least 320 cycles before its start
+time. Each packet of a stream must carry the tag of the stream's previous
+packet plus one, modulo 16, whether or not that packet was played, so that the
+words of a dropped packet never match the next fifteen packets.
 
 1.5 Requests that meet
 ----------------------
