@@ -210,7 +210,7 @@ Address    Name               Domain  Access  Reset         Function
 0x008      ``SCRATCH``        pclk    RW      0x00000000    free for software
 0x100      ``CTRL``           clk     RW      0x00000001    bit 0 OUT_ENABLE, and in release 1.2 also bit 1
                                                             IQ_SWAP and bit 2 Q_NEGATE (section 3.1)
-0x104      ``OUT_GAIN``       clk     RW      0x00000100    bits 11:0, output gain, 0x100 is unity
+0x104      ``OUT_GAIN``       clk     RW      0x00000100    bits 11:0, unsigned output gain, 0x100 is unity
 0x108      ``GUARD_LEVEL``    clk     RW      0x00000000    bits 15:0 GUARD_I, bits 31:16 GUARD_Q, signed
 0x10C      ``GUARD_MASK``     clk     RW      0x00000000    bit 0 bin 0, bit 1 bin 7, bit 2 bin 8, bit 3 bin 9
 0x110      ``CNT_WORD_DROP``  clk     RO      0x00000000    symbol words dropped on a full queue
