@@ -126,7 +126,10 @@ APB read of a counter while events are counted      the value in the cycle of th
                                                     which of the concurrent events it includes is
                                                     free
 APB write of a core-side register while samples     the new value applies from one output sample
-flow                                                on; which sample is free within the access
+flow                                                on, and ``GUARD_LEVEL`` and ``GUARD_MASK``
+                                                    from the bins of one frame on, both halves
+                                                    of ``GUARD_LEVEL`` together; which sample or
+                                                    frame is free within the access
 ==================================================  ============================================
 
 2 Time base
