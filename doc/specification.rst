@@ -436,14 +436,15 @@ entry is stored. The packet engine refills from these rules without drops.
 
 ``s_axis_tuser`` gives the kind of a beat.
 
-==========  =====================================
+==========  ====================================================
 ``tuser``   Beat
-==========  =====================================
+==========  ====================================================
 0           symbol word
 1           descriptor, first half (128 bits)
-2           descriptor, second half (64 bits in ``tdata[63:0]``)
+2           descriptor, second half (64 bits in ``tdata[63:0]``,
+            ``tdata[127:64]`` is ignored)
 3           reserved, dropped and counted
-==========  =====================================
+==========  ====================================================
 
 5.2 Symbol word
 ---------------
