@@ -271,9 +271,11 @@ Reset           Minimum length        First transfer after release
                                       accesses are served once ``STATUS.CORE_RESET`` reads 0.
                                       ``dac_valid`` resumes within ``L + 128`` cycles.
 ``presetn``     4 ``pclk`` cycles     An APB access whose setup phase is in the first
-                                      ``pclk`` cycle after the release completes normally,
-                                      with ``pready`` held low while the synchronizer
-                                      releases.
+                                      ``pclk`` cycle after the release completes normally.
+                                      One to a ``pclk``-domain register or an unmapped
+                                      address completes in its second access cycle, one
+                                      to a core-domain register within the 8 cycles of
+                                      section 4.1.
 ==============  ====================  =======================================================
 
 A core-domain access that meets the start of a core reset ends with
