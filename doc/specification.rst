@@ -330,9 +330,9 @@ in the ``fakeram_256x128`` macro, the second half in the ``fakeram_256x64``
 macro, both at address ``2 k' + e`` where ``k' = 32 l + k`` and ``e`` is the
 entry. The entry's state (free, pending, valid) is held in flip-flops.
 
-In each cycle, the scheduler considers the four streams (one per lane) whose
-slot will be written back when its read data is ready. One of those that is
-idle and has a valid descriptor at its head entry is chosen, by a lane
+In each cycle, the scheduler considers the ``LANES`` streams (one per lane)
+whose slot will be written back when its read data is ready. One of those that
+is idle and has a valid descriptor at its head entry is chosen, by a lane
 priority that advances by one lane every frame, and both halves are read in
 that cycle. ``Fr`` below is the frame of the cycle in which the read address
 is presented. The descriptor
@@ -359,9 +359,9 @@ An armed slot whose frame number is past ``F0`` (``(f - F0) mod 2^43`` in
 ``2^42`` frames ahead are not supported.
 
 Because a stream can be chosen in one cycle of each frame, in rotation with
-three other lanes, an idle stream with a valid descriptor is armed within four
-frames of the read opportunity, plus the read-to-merge time. The minimum lead
-and gap of section 4.11 follow from this bound.
+the other ``LANES - 1`` lanes, an idle stream with a valid descriptor is armed
+within ``LANES`` frames of the read opportunity, plus the read-to-merge time.
+The minimum lead and gap of section 4.11 follow from this bound.
 
 4.10 Symbol queue
 -----------------
@@ -375,8 +375,9 @@ flip-flops.
 In each frame, a live slot with ``nxv = 0`` that still needs a symbol asks
 for it: symbol 0 while armed, symbol ``sym + 1`` while running if
 ``sym + 1 < nsym``. The request names the symbol index ``j``. As with the
-scheduler, one of the four lanes' requests is served per cycle, in rotation,
-and the others ask again in the next frame. The queue reads the head word:
+scheduler, one of the ``LANES`` lanes' requests is served per cycle, in
+rotation, and the others ask again in the next frame. The queue reads the head
+word:
 
 * If its tag differs from the stream's packet tag, the word is stale. It is
   freed and counted, and the request is not answered in this frame.
@@ -384,7 +385,9 @@ and the others ask again in the next frame. The queue reads the head word:
   ``j mod 10`` is written into ``nxt`` with ``nxv = 1``. The word is freed
   once symbol 9 or the packet's last symbol is taken.
 * If the tag matches and the word index differs, a word is missing. The
-  packet is aborted in that write-back and counted as an underrun. The word
+  packet is aborted in that write-back and counted as an underrun. How many
+  samples of the current symbol are output before the abort is free, within
+  ``LANES`` frames of the first request that finds the word held. The word
   stays held and is discarded as stale when the stream's next packet asks for
   its first symbol.
 * If the stream has no valid word, the request waits for the next frame.
