@@ -226,7 +226,8 @@ Address    Name               Domain  Access  Reset         Function
 =========  =================  ======  ======  ============  ==================================================
 
 Unused bits read zero. Counters count modulo 2^32. ``STATUS.CORE_RESET`` is
-1 while the core is in reset, including the synchronizer delay into ``pclk``.
+1 while the core is in reset, including the synchronizer delay into ``pclk``,
+and reads 0 at most 3 ``pclk`` cycles after ``rst_n`` is released.
 ``STATUS.READY`` is 1 once ``s_axis_tready`` has been enabled after the last
 core reset. A read of ``CNT_CLEAR`` returns zero. A write to a read-only
 register has no effect and completes without error.
