@@ -283,7 +283,10 @@ A core-domain access that meets the start of a core reset ends with
 ``pslverr`` within 8 ``pclk`` cycles; whether its write took effect does not
 matter, because the reset returns the register to its reset value. This also
 holds for a core reset that starts and ends within one access, so such a write
-is never performed after the release. An access that meets the end of a core
+is never performed after the release. An access that the core had already
+served when the reset began may instead end normally, within 4 ``pclk`` cycles
+of the assertion. Its write was performed before the reset, and a read returns
+the value from before the reset. An access that meets the end of a core
 reset either ends with ``pslverr`` (no effect) or is performed normally,
 depending on whether ``STATUS.CORE_RESET`` had cleared when its access phase
 began.
