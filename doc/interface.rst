@@ -93,7 +93,8 @@ Word ``w`` of a packet                     256 cycles after the first sample of 
                                            after the first sample of its last symbol but one,
                                            or after its descriptor entry is free if the packet
                                            has one symbol
-Words of a dropped or aborted packet       256 cycles after the next packet of the stream is armed
+Words of a dropped or aborted packet       256 cycles after the next packet of the stream is armed,
+                                           unless that packet has their tag
 =========================================  =========================================================
 
 A packet must start at least 320 cycles after its second half is accepted and
@@ -101,7 +102,8 @@ at least 320 cycles after the last sample of the stream's previous packet, and
 its first symbol word must be accepted at least 320 cycles before its start
 time. Each packet of a stream must carry the tag of the stream's previous
 packet plus one, modulo 16, whether or not that packet was played, so that the
-words of a dropped packet never match the next fifteen packets.
+words of a dropped packet never match the next fifteen packets. If those
+fifteen are dropped too, the sixteenth packet takes the held words as its own.
 
 1.5 Requests that meet
 ----------------------
