@@ -140,8 +140,17 @@ out_gain_MUTANT_RUNS := gain_order,dac_order,reset_both,reset_core,ingress_rules
 
 eco-mutants: $(foreach set,$(PATCH_SETS),eco-mutants-$(set))
 
+# A set's patch gives line numbers of the RTL that ends with its own change, so
+# its mutants are drawn there, the RTL before the set with its patch applied,
+# and judged with the whole patched bench. Later sets move those lines.
 eco-mutants-%: eco-src
-	python3 scripts/eco_mutants.py instrument --patch eco/$*/rtl.patch --source $(ECO_SRC) --out $(ECO_MUTANTS)/$*
+	@$(MAKE) --no-print-directory $(ECO)/before/$*/applied
+	rm -rf $(ECO_MUTANTS)/$*/source
+	mkdir -p $(ECO_MUTANTS)/$*/source
+	cp -r $(ECO)/before/$*/rtl $(ECO_SRC)/tb $(ECO_MUTANTS)/$*/source/
+	patch -p1 -s -d $(ECO_MUTANTS)/$*/source < eco/$*/rtl.patch
+	python3 scripts/eco_mutants.py instrument --patch eco/$*/rtl.patch --source $(ECO_MUTANTS)/$*/source \
+	  --out $(ECO_MUTANTS)/$*
 	@$(MAKE) --no-print-directory $(ECO_MUTANTS)/$*/bench/obj/$(BENCH_TOP) BENCH_RTL_ROOT=$(ECO_MUTANTS)/$*/src \
 	  BENCH_TB_ROOT=$(ECO_MUTANTS)/$*/src BENCH_DIR=$(ECO_MUTANTS)/$*/bench
 	python3 scripts/eco_mutants.py run --out $(ECO_MUTANTS)/$* --bench $(ECO_MUTANTS)/$*/bench/obj/$(BENCH_TOP) \
