@@ -611,6 +611,16 @@ The bench of release 1.2 has the eleven runs of section 3 and one more,
        reset, after which ``CTRL`` reads 0x1 and packets leave in release 1.1's order
      - none
      - 14,000
+   * - ``gain_order``
+     - Guard bins 0, 7 and 8 at (5000, -4000) and no packet, so that both rails carry
+       a signal that each gain tells apart; 40 writes of ``OUT_GAIN`` (0x100 to 0x155,
+       then 0x0AA and 0x155 in turn, which differ in both six-bit halves of the gain)
+       36 ``pclk`` cycles apart, so that their setup phases fall 9 to 11 times in each
+       cycle of the sample period; each write judged as in ``dac_order``, and a sample
+       that takes one rail from each gain reported as split; the samples between the
+       writes compared bit for bit
+     - none
+     - 22,200
 
 The bench patch records the cycles of each APB write's setup phase and end,
 and reads the first new sample of a write from the outcome's header word,

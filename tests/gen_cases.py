@@ -1152,6 +1152,84 @@ def dac_order(case):
     case.counters(start + LATENCY + 608, {})
 
 
+# ---------------------------------------------------------------- output gain order
+
+
+GAIN_WRITES = 40
+GAIN_STEP_PCLK = 36
+
+# The bench's clocks in ps. clk falls at 714 m, in the cycle of time base origin + m, and pclk falls at
+# 11,234 + 10,000 k. A pclk cycle moves its edges 1,432 ps against the 2,856 ps sample period and two
+# cycles move them 8 ps, so setup phases 36 pclk cycles apart step 144 ps through the period, and 40
+# writes cover it twice.
+CLK_PS = 714
+PCLK_PS = 10_000
+PCLK_FIRST_FALL_PS = 11_234
+
+
+def gain_order(case):
+    """OUT_GAIN written 40 times while both rails carry guard tones, with setup phases spread over the
+    sample period; every sample must carry one gain on both rails."""
+    ready = case.power_on_release + READY_BOUND
+
+    # The multiplier takes the gain in two six-bit halves. 0x155 and 0x0AA differ in every bit of
+    # both, and each differs from the reset value 0x100 in both, so that a half that takes the gain
+    # of another cycle also shows.
+    gains = [0x100] + [0x155, 0x0AA] * (GAIN_WRITES // 2)
+
+    # Bins 0, 7 and 8 at (5000, -4000) keep every sample at least 1,636 from zero on both rails at
+    # unity gain and below saturation at 0x155, so that each rail of each sample tells the gains
+    # apart. Bins 0 and 7 alone cancel once in 16 samples.
+    guard_level = 0xF0601388
+    guard_mask = 0x7
+
+    def settings(gain):
+        return model.Registers.from_words(out_gain=gain, guard_level=guard_level, guard_mask=guard_mask)
+
+    case.event(ready, "wait_ready", asap=True)
+    case.write(ready, "GUARD_LEVEL", guard_level, asap=True)
+    case.write(ready, "GUARD_MASK", guard_mask, asap=True)
+    case.read(ready, "GUARD_LEVEL", guard_level, asap=True)
+    case.read(ready, "GUARD_MASK", guard_mask, asap=True)
+    case.read(ready, "OUT_GAIN", 0x100, asap=True)
+
+    # the latest clk falling edge at least 200 ps before pclk falling edge k, so the two never meet
+    def write_time(k):
+        return case.origin + (PCLK_FIRST_FALL_PS + PCLK_PS * k - 200) // CLK_PS
+
+    # cycle of the sample period that holds the setup edge, 0 where a sample leaves
+    def phase(k):
+        rises = (PCLK_FIRST_FALL_PS + PCLK_PS * k - CLK_PS // 2) // CLK_PS + 1
+        return (case.origin + rises - LATENCY) % 4
+
+    k = 0
+    while write_time(k) < ready + 1800:
+        k += 1
+    case.compare([], ready + 1000, write_time(k) - 44, settings(0x100))
+
+    phases = [0, 0, 0, 0]
+    for number in range(GAIN_WRITES):
+        before, after = gains[number], gains[number + 1]
+        time = write_time(k)
+        n_first, n_last = case.sample_range(time - 40, time + 184)
+        old_i, old_q = model.render([], n_first, n_last, settings(before))
+        new_i, new_q = model.render([], n_first, n_last, settings(after))
+        if (old_i == new_i).any() or (old_q == new_q).any():
+            raise ValueError(f"{case.name}: a rail keeps its value across the write at {time}")
+        phases[phase(k)] += 1
+        case.event(time - 240, "read_late", addr=REG["CNT_LATE"])
+        case.write(time, "OUT_GAIN", after)
+        case.switch([], time, settings(before), settings(after), time - 40, time + 184)
+        k += GAIN_STEP_PCLK
+        case.compare([], time + 188, write_time(k) - 44, settings(after))
+    if min(phases) < GAIN_WRITES // 4 - 2:
+        raise ValueError(f"{case.name}: setup phases {phases} leave part of the sample period uncovered")
+
+    end = write_time(k)
+    case.read(end, "OUT_GAIN", gains[-1])
+    case.counters(end, {})
+
+
 # ---------------------------------------------------------------- four-state run
 
 
@@ -1183,6 +1261,7 @@ RUNS = {
     "reset_presetn": (reset_presetn, 12_000_021, 20),
     "reset_both": (reset_both, 13_000_005, 18),
     "dac_order": (dac_order, 16_000_013, 23),
+    "gain_order": (gain_order, 18_000_003, 24),
     "xcheck": (xcheck, 15_000_000, 19),
 }
 
