@@ -288,6 +288,12 @@ dac_iq_RUNS   := dac_order
 out_gain_RUNS := gain_order
 ECO_RUNS      := $(foreach set,$(PATCH_SETS),$($(set)_RUNS))
 
+# The sign-off command takes a bench of twelve runs at most, so its bench
+# of the patched top adds dac_order to the eleven runs of release 1.1, and
+# gain_order runs in make eco-bench and eco-bench-frozen, which make signoff
+# runs.
+SIGNOFF_ECO_RUNS := dac_order
+
 # The RTL before a set's change: the RTL patches of the sets ahead of it.
 sets_before = $(if $(filter $(1),$(firstword $(2))),,$(firstword $(2)) $(call sets_before,$(1),$(wordlist 2,$(words $(2)),$(2))))
 
@@ -299,7 +305,7 @@ $(ECO)/before/%/applied: $(ECO_PATCHES) $(shell find rtl -type f)
 	sha256sum $(foreach set,$(call sets_before,$*,$(PATCH_SETS)),eco/$(set)/rtl.patch) < /dev/null > $@
 
 $(ECO)/design.json: design.json scripts/eco_design.py $(ECO_SRC)/applied
-	python3 scripts/eco_design.py design.json --source $(ECO_SRC) $(addprefix --run test=,$(ECO_RUNS)) -o $@
+	python3 scripts/eco_design.py design.json --source $(ECO_SRC) $(addprefix --run test=,$(SIGNOFF_ECO_RUNS)) -o $@
 
 # ---------------------------------------------------------------- own checks
 # Scan shift, flat timing, the targets that sign-off does not measure and
@@ -400,7 +406,7 @@ TOP_SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS    ?=
 COMPACT          := build/compact
 RELEASE_CHECKS   := own-checks check-partition-views check-boundary-paths
-PATCH_CHECKS     := eco-bench-frozen eco-mutants
+PATCH_CHECKS     := eco-bench eco-bench-frozen eco-mutants
 
 .PHONY: signoff signoff-compact compact-links
 signoff:
