@@ -73,7 +73,8 @@ downlink_synth_CLOCK_CHECK := --layers M6,M7 --max-insertion-ps 650 \
 # Scripts that each stage reads, so that a change reruns only its own stage
 FLOW_SETUP     := flow/common/setup.tcl flow/common/rules.tcl
 FLOW_FLOORPLAN  = $(FLOW_SETUP) $(addprefix flow/common/,floorplan.tcl floorplan_helpers.tcl scan.tcl) \
-                  $(call LEVEL_CONFIG,$(1)) $(addprefix flow/$(1)/,floorplan.tcl pins.tcl pdn.tcl)
+                  $(call LEVEL_CONFIG,$(1)) $(addprefix flow/$(1)/,floorplan.tcl pins.tcl pdn.tcl) \
+                  $(wildcard flow/$(1)/pins_*.tsv)
 FLOW_PLACE      = $(FLOW_SETUP) flow/common/place.tcl $(call LEVEL_CONFIG,$(1))
 FLOW_VIEWS      = $(FLOW_SETUP) flow/common/views.tcl flow/common/launch_table.tcl $(call LEVEL_CONFIG,$(1))
 FLOW_LEVEL      = $(call LEVEL_CONFIG,$(1)) flow/$(1)/finish.tcl $(LAYOUT_HOOKS)
@@ -375,6 +376,14 @@ check-utilization: $(BUILD)/beam_pair/floorplan.odb
 	python3 scripts/check_targets.py --utilization-only --partition-floorplan $(BUILD)/beam_pair/floorplan.def \
 	  $(addprefix --lef ,$(KIT_LEFS) $(MACRO_LEFS)) $(if $(OUTLINE),--outline $(OUTLINE))
 
+# The top's pins against the released table that its outline places them
+# from (PIN_TABLE in flow/downlink_synth/config.tcl).
+PIN_TABLE := flow/downlink_synth/pins_released.tsv
+
+.PHONY: check-pins
+check-pins: $(BUILD)/downlink_synth/final.odb
+	python3 scripts/pin_table.py check $(BUILD)/downlink_synth/final.def --table $(PIN_TABLE)
+
 # Earlier results are removed first, so that a level without a final layout
 # fails rather than passing on an old run.
 own-checks:
@@ -394,8 +403,9 @@ own-checks:
 # sign-off command runs on each level, the partition first, and then the
 # project's own checks on both, the partition views check and the
 # equivalence proof of each level among them, so that no run signs the top
-# off on partition views that disagree with the partition's layout, and the
-# bench checks of the patch sets. The top is laid out while the partition's
+# off on partition views that disagree with the partition's layout, the
+# check that the top's pins are release 1.2's, and the bench checks of the
+# patch sets. The top is laid out while the partition's
 # sign-off runs. Each step runs whatever the one before it gave, and the
 # target fails if any of them did.
 # make signoff-compact does the same for the compact outline of release 1.3
@@ -406,6 +416,7 @@ TOP_SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS    ?=
 COMPACT          := build/compact
 RELEASE_CHECKS   := own-checks check-partition-views check-boundary-paths
+PIN_CHECKS       := check-pins
 PATCH_CHECKS     := eco-bench eco-bench-frozen eco-mutants
 
 .PHONY: signoff signoff-compact compact-links
@@ -417,7 +428,7 @@ signoff:
 	wait $$top || { status=1; tail -20 $(BUILD)/logs/signoff_top_layout.log; }; \
 	signoff run signoff/downlink_synth.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	{ failed=0; \
-	  for check in $(RELEASE_CHECKS) $(PATCH_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
+	  for check in $(RELEASE_CHECKS) $(PIN_CHECKS) $(PATCH_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
 	  $(MAKE) --no-print-directory equiv LEVEL=beam_pair || failed=1; \
 	  $(MAKE) --no-print-directory equiv LEVEL=downlink_synth || failed=1; \
 	  exit $$failed; } > $(BUILD)/logs/signoff_checks.log 2>&1 || status=1; \

@@ -38,6 +38,8 @@ set GRID_Y           2.16
 set PIN_LAYERS       {M4 M6}
 set CLOCK_PIN        clk
 set CLOCK_PIN_LAYER  M6
+# The released outline keeps the pins of releases 1.1 and 1.2.
+set PIN_TABLE        [file join [file dirname [info script]] pins_released.tsv]
 
 # ---------------------------------------------------------------- power grid
 # M7 carries only minimum-width stripes, VDD and VSS on two odd tracks of

@@ -10,6 +10,10 @@
 set CHANNEL_WIDTH    2.16
 set MACRO_HALO_X     2.16
 
+# ---------------------------------------------------------------- pins
+# The compact die has pins of its own, placed by the rules of pins.tcl.
+set PIN_TABLE        ""
+
 # ---------------------------------------------------------------- power grid
 # The core grid's M5 and M6 straps stay out of the rowless channels. Ending
 # 0.069 um from a partition's M6 pin of the same net at the same height, an

@@ -22,6 +22,48 @@ proc ports_matching {patterns} {
   return $names
 }
 
+# ---------------------------------------------------------------- pins of a released layout
+# With PIN_TABLE set, every signal pin takes the layer and shape that the
+# table gives (scripts/pin_table.py), in database units, so that a new
+# layout of the top keeps a released abstract's pins. The supply pins come
+# from the grid.
+proc place_pins_from_table {path} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set handle [open $path]
+  set count 0
+  foreach line [split [read $handle] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#" || [string match "pin\t*" $line]} {
+      continue
+    }
+    lassign [split $line "\t"] name layer x y left bottom right top
+    if {$name in {VDD VSS}} {
+      continue
+    }
+    # The shapes go in by odb, because place_pin centres a pin and so rounds
+    # an odd width (the released M6 pins are 69 database units wide).
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pins: $name of $path is no port of the design"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $left}] [expr {$y + $bottom}] \
+      [expr {$x + $right}] [expr {$y + $top}]
+    $bpin setPlacementStatus FIRM
+    incr count
+  }
+  close $handle
+  puts "pins: $count placed from $path"
+}
+
+if {[info exists PIN_TABLE] && $PIN_TABLE ne ""} {
+  place_pins_from_table $PIN_TABLE
+  return
+}
+
 # ---------------------------------------------------------------- clock
 # On M6 at mid-west, on the spine's centre line, where the M6 trunk starts.
 # The pin is 0.16 um wide across the track, because M6 shapes must take a
