@@ -575,21 +575,31 @@ Only a proof passes. A difference or a run that ends without an answer
 fails the target. A copy of the partition netlist with one XOR2 cell turned
 into an XNOR2 was seen to fail, with the difference at ``beam1_q[3]``.
 
-5 Release 1.2
-=============
+5 Changes of the top
+====================
 
-Release 1.2 adds ``CTRL.IQ_SWAP`` and ``CTRL.Q_NEGATE`` (Interface
-Specification, section 3.1). Its RTL and testbench are the patches in
-``eco/dac_iq/``, which ``make eco-src`` applies to copies of ``rtl/`` and
-``tb/`` in the build folder, so that ``rtl/`` and ``tb/`` stay those of
-release 1.1. The model takes both bits, with 0 as their default, so every
-case of release 1.1 is generated unchanged.
+``rtl/`` and ``tb/`` stay those of release 1.1. Each later change of the top
+is a set of patches in ``eco/``, which ``make eco-src`` applies in turn to
+copies of ``rtl/`` and ``tb/`` in the build folder. The sets are listed
+below.
 
-5.1 The run of the change
--------------------------
+=============  =======  ==========================================================  ==============
+Set            Release  Change                                                      Run
+=============  =======  ==========================================================  ==============
+``dac_iq``     1.2      ``CTRL.IQ_SWAP`` and ``CTRL.Q_NEGATE`` (Interface            ``dac_order``
+                        Specification, section 3.1)
+``out_gain``   1.2.1    one ``OUT_GAIN`` for both rails of an output sample           ``gain_order``
+                        (Interface Specification, section 1.5)
+=============  =======  ==========================================================  ==============
 
-The bench of release 1.2 has the eleven runs of section 3 and one more,
-``dac_order``, which is described below.
+The model takes both ``CTRL`` bits, with 0 as their default, and one gain for
+each sample, so every case of release 1.1 is generated unchanged.
+
+5.1 The runs of the changes
+---------------------------
+
+The bench of the patched top has the eleven runs of section 3 and one more
+for each set, described below.
 
 .. list-table::
    :header-rows: 1
@@ -627,35 +637,60 @@ and reads the first new sample of a write from the outcome's header word,
 which is zero in every release 1.1 case. The register checks expect a write
 of 0xFFFFFFFF to ``CTRL`` to read back 0x7.
 
-``make eco-bench`` runs all twelve runs on the patched RTL, and
-``make eco-bench-frozen`` runs ``dac_order`` with the patched bench on the
-frozen RTL and passes only when that run fails with errors of its own
-checks. On the frozen RTL it ends with 19 errors, the first of them the
-read-back of 0x3 as 0x1 and the swapped samples of window 2.
+``make eco-bench`` runs all thirteen runs on the patched RTL. ``make
+eco-bench-frozen`` runs each set's run with the patched bench on the RTL
+before that set's change, and passes only when the run fails there with
+errors of its own checks: ``dac_order`` on the frozen RTL, where it ends with
+24 errors, the first of them the read-back of 0x3 as 0x1 and the swapped
+samples of window 2, and ``gain_order`` on the RTL of release 1.2, where the
+ten writes whose setup phase falls in the last cycle of the sample period
+each split one sample, ``dac_i`` at the old gain and ``dac_q`` at the new
+(20 errors).
+
+The sign-off command takes a bench of twelve runs at most, so the bench of
+its top configuration has the eleven runs of section 3 and ``dac_order``.
+``gain_order`` runs in ``make eco-bench`` and ``make eco-bench-frozen``,
+which ``make signoff`` runs, and not in the sign-off command's bench,
+coverage and mutant checks.
 
 5.2 Mutants of the changed lines
 --------------------------------
 
 The mutant check of the sign-off command draws over the whole design, so it
 places few mutants on the changed lines. ``make eco-mutants``
-(``scripts/eco_mutants.py``) draws mutants only on the lines that the RTL
-patch adds or changes: each operator, condition, select, constant and
-register bit inverted or stuck, and each lost reset. Every mutant sits
-behind one run-time select of an instrumented copy, so the bench is built
-once, and the runs ``dac_order``, ``reset_both``, ``reset_core``,
-``ingress_rules``, ``reset_presetn``, ``reset_apb`` and ``reset_pulse`` are
-tried in turn until one fails or hangs. It passes at the bars of the
-sign-off command's check, as the table below shows.
+(``scripts/eco_mutants.py``) draws mutants only on the lines that each set's
+RTL patch adds or changes, on the RTL that ends with that set's change: each
+operator, condition, select, constant and register bit inverted or stuck,
+and each lost reset. Lines that hold a system function (``$signed``) are
+skipped. Every mutant sits behind one run-time select of an instrumented
+copy, so the bench is built once a set, and the runs are tried in turn
+until one fails or hangs: ``dac_order``, ``reset_both``, ``reset_core``,
+``ingress_rules``, ``reset_presetn``, ``reset_apb`` and ``reset_pulse``, with
+``gain_order`` first for ``out_gain``. The results against the bars of the
+sign-off command's check are given below.
 
-=================  ========  ======  =====
-Mutants            Caught    Share   Bar
-=================  ========  ======  =====
-All                64 of 74  86.5 %  85 %
-Control logic      43 of 53  81.1 %  70 %
-=================  ========  ======  =====
+=============  =================  ========  ======  =====
+Set            Mutants            Caught    Share   Bar
+=============  =================  ========  ======  =====
+``dac_iq``     All                64 of 74  86.5 %  85 %
+``dac_iq``     Control logic      43 of 53  81.1 %  70 %
+``out_gain``   All                4 of 8    50.0 %  85 %
+``out_gain``   Control logic      2 of 4    50.0 %  70 %
+=============  =================  ========  ======  =====
 
-The ten survivors are listed as misses in the README, since no test was
-found that reveals them. Eight invert or drop the reset of ``swap_stage``,
+The ``out_gain`` set misses both bars, and stands as a listed miss in
+``signoff/pending``. Its four survivors keep ``held_gain`` out of reset,
+drop its reset, or reset it to 0x101 or 0x900. Each output sample is
+multiplied only by the gain that ``held_gain`` took at that sample's own
+capture, so its reset value never reaches an output, and no test was found
+that shows these mutants. A formal proof of that was tried on the
+formatter and did not finish in 15 minutes. The two multiplier lines, which
+read ``held_gain``, get no mutant, because they hold ``$signed``; copies of
+the RTL in which the low or the high partial product read the gain of every
+cycle, as release 1.2 does, each failed ``gain_order`` on 20 writes.
+
+The ten survivors of ``dac_iq`` are listed as misses in the README, since no
+test was found that reveals them. Eight invert or drop the reset of ``swap_stage``,
 ``swap_local``, ``negate_stage`` and ``negate_local``. These registers reload
 from ``u_apb``, whose reset has cleared the bits, within two cycles of the
 formatter's reset, and ``dac_i`` and ``dac_q`` are reset themselves and load
