@@ -91,8 +91,14 @@ take 6,104 um2 and their padding 502 um2, which is 34.8 % of the spine's
 
 Every pin of the top lies within the spine's height on the west or east edge,
 because the partitions reach both edges above and below the spine. Signal
-pins are on M4 and M6 at a spacing of at least two tracks. The pin groups are
-listed below.
+pins are on M4 and M6 at a spacing of at least two tracks. The pin placer
+placed them so in the release 1.1 layout, and every later layout of the
+released outline takes each signal pin's layer and shape from that layout
+(``flow/downlink_synth/pins_released.tsv``, written by
+``scripts/pin_table.py`` from the release 1.2 top, whose pins are release
+1.1's), so that the abstract's pins stay as released. ``make check-pins``
+compares the final DEF's pins with the table. The pin groups are listed
+below.
 
 =======================================================  =====  =====  ========  ===================
 Pins                                                     Count  Edge   Layers    y (um)
@@ -438,6 +444,11 @@ that are still open are listed in ``signoff/pending``.
 
 2.13 Release 1.2 ECO
 --------------------
+
+The tree no longer builds this ECO, because release 1.2.1 lays the top out
+anew from the patched sources. Its scripts (``flow/downlink_synth/eco.tcl``,
+``flow/common/eco_cones.py``, ``eco/dac_iq/changes.tsv``) stay in the tree and
+run at commit ``89afb77``.
 
 Release 1.2 changes the order and sign of the DAC samples (Interface
 Specification, section 3.1) as an ECO of the routed and filled release 1.1
