@@ -138,7 +138,11 @@ print-runs:
 # --without-windows writes, because they judge no sample.
 out_gain_MUTANT_RUNS := gain_order,dac_order,reset_both,reset_core,ingress_rules,reset_presetn,reset_apb,reset_pulse
 
-eco-mutants: $(foreach set,$(PATCH_SETS),eco-mutants-$(set))
+# The Makefile sets PATCH_SETS after this file is read, so the sets are
+# taken in the recipe.
+eco-mutants:
+	@status=0; for set in $(PATCH_SETS); do $(MAKE) --no-print-directory eco-mutants-$$set || status=1; done; \
+	exit $$status
 
 # A set's patch gives line numbers of the RTL that ends with its own change, so
 # its mutants are drawn there, the RTL before the set with its patch applied,
