@@ -341,13 +341,17 @@ gives the risks of the derivative and the test or run that answers each.
        digests of ``release_04``'s files.
      - ``make release12-layouts`` (final DEFs, netlists, GDS, partition views
        and abstract against ``runs/release_04.digest``; runs
-       ``release12_rebuild_01`` and ``02``, 13 of 13 equal); a whole sign-off
-       of release 1.2 after the changes has not run yet
+       ``release12_rebuild_01`` and ``02``, 13 of 13 equal, and
+       ``release12_rebuild_03`` at ``89afb77``, the last commit that builds
+       release 1.2); a whole sign-off of release 1.2 after the changes has
+       not run
    * - C5
      - CI that lays out three layouts of release 1.2 beside two of release
        1.3 takes about 45 minutes.
      - low
-     - CI lays out and early-checks release 1.3 only and keeps its other
-       steps; release 1.2's layouts are covered by ``make release12-layouts``.
+     - CI lays out and early-checks one release only and keeps its other
+       steps: release 1.3 up to ``89afb77``, whose ``make release12-layouts``
+       covers release 1.2's layouts, and release 1.2.1 after it, with the
+       compact partition's utilization judged from its floorplan.
      - run ``ci_13``: 25 passed beside the compact sign-off ``compact_01``,
        1,745 s

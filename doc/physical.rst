@@ -445,8 +445,8 @@ that are still open are listed in ``signoff/pending``.
 2.13 Release 1.2 ECO
 --------------------
 
-The tree no longer builds this ECO, because release 1.2.1 lays the top out
-anew from the patched sources. Its scripts (``flow/downlink_synth/eco.tcl``,
+This tree does not build the ECO, since release 1.2.1 lays the top out anew
+from the patched sources. Its scripts (``flow/downlink_synth/eco.tcl``,
 ``flow/common/eco_cones.py``, ``eco/dac_iq/changes.tsv``) stay in the tree and
 run at commit ``89afb77``.
 
