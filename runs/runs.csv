@@ -77,3 +77,4 @@ ci_13,2026-12-27,both,CI 25 passed 0 failed (1745 s) beside the compact sign-off
 compact_01,2026-12-27,both,make signoff --record (compact): SIGNOFF PASS beam_pair_compact (28) and downlink_synth_compact (29); own checks pass but partition views (23 of 596 at SS) and boundary paths (14) fail,+9.4,0.0,+10.1,0,0,123592,43329c6
 handoff_04,2026-12-27,downlink_synth,make handoff (31 files) and make check-handoff on the compact levels: 2 of 670 beyond 5 ps at SS (scan_out[0] hold +5.38 ps) FAIL; 0 at FF,,,,,,,354ffcf
 ci_14,2026-12-27,both,CI 25 passed 0 failed (1550 s) after the check scripts' cleanup,,,,,,,63064f6
+release12_rebuild_03,2026-12-28,both,make release12-layouts in a fresh clone of 89afb77 on an empty build cache: 13 of 13 files equal to release_04; the release 1.2 top's pins written to flow/downlink_synth/pins_released.tsv,,,,,,,89afb77
