@@ -376,6 +376,12 @@ check-utilization: $(BUILD)/beam_pair/floorplan.odb
 	python3 scripts/check_targets.py --utilization-only --partition-floorplan $(BUILD)/beam_pair/floorplan.def \
 	  $(addprefix --lef ,$(KIT_LEFS) $(MACRO_LEFS)) $(if $(OUTLINE),--outline $(OUTLINE))
 
+# The clock check of both levels: trunk layers, insertion and clock-pin slew.
+.PHONY: check-clock-levels
+check-clock-levels:
+	@status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory check-clock LEVEL=$$level || status=1; done; \
+	exit $$status
+
 # The top's pins against the released table that its outline places them
 # from (PIN_TABLE in flow/downlink_synth/config.tcl).
 PIN_TABLE := flow/downlink_synth/pins_released.tsv
@@ -404,8 +410,8 @@ own-checks:
 # project's own checks on both, the partition views check and the
 # equivalence proof of each level among them, so that no run signs the top
 # off on partition views that disagree with the partition's layout, the
-# check that the top's pins are release 1.2's, and the bench checks of the
-# patch sets. The top is laid out while the partition's
+# clock check of both levels, the check that the top's pins are release
+# 1.2's, and the bench checks of the patch sets. The top is laid out while the partition's
 # sign-off runs. Each step runs whatever the one before it gave, and the
 # target fails if any of them did.
 # make signoff-compact does the same for the compact outline of release 1.3
@@ -417,6 +423,7 @@ SIGNOFF_FLAGS    ?=
 COMPACT          := build/compact
 RELEASE_CHECKS   := own-checks check-partition-views check-boundary-paths
 PIN_CHECKS       := check-pins
+CLOCK_CHECKS     := check-clock-levels
 PATCH_CHECKS     := eco-bench eco-bench-frozen eco-mutants
 
 .PHONY: signoff signoff-compact compact-links
@@ -428,7 +435,7 @@ signoff:
 	wait $$top || { status=1; tail -20 $(BUILD)/logs/signoff_top_layout.log; }; \
 	signoff run signoff/downlink_synth.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	{ failed=0; \
-	  for check in $(RELEASE_CHECKS) $(PIN_CHECKS) $(PATCH_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
+	  for check in $(RELEASE_CHECKS) $(CLOCK_CHECKS) $(PIN_CHECKS) $(PATCH_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
 	  $(MAKE) --no-print-directory equiv LEVEL=beam_pair || failed=1; \
 	  $(MAKE) --no-print-directory equiv LEVEL=downlink_synth || failed=1; \
 	  exit $$failed; } > $(BUILD)/logs/signoff_checks.log 2>&1 || status=1; \
@@ -444,7 +451,7 @@ signoff-compact:
 	wait $$top || { status=1; tail -20 $(COMPACT)/logs/signoff_top_layout.log; }; \
 	signoff run signoff/downlink_synth_compact.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	{ failed=0; $(MAKE) --no-print-directory compact-links OUTLINE=compact || failed=1; \
-	  for check in $(RELEASE_CHECKS); do $(MAKE) --no-print-directory $$check OUTLINE=compact || failed=1; done; \
+	  for check in $(RELEASE_CHECKS) $(CLOCK_CHECKS); do $(MAKE) --no-print-directory $$check OUTLINE=compact || failed=1; done; \
 	  $(MAKE) --no-print-directory equiv LEVEL=beam_pair OUTLINE=compact || failed=1; \
 	  $(MAKE) --no-print-directory equiv LEVEL=downlink_synth OUTLINE=compact || failed=1; \
 	  exit $$failed; } > $(COMPACT)/logs/signoff_checks.log 2>&1 || status=1; \

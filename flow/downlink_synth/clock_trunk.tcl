@@ -218,19 +218,53 @@ proc cells_on_straps {cells layer_name} {
 # ---------------------------------------------------------------- clock gates
 # The tree builder aims its slew at register pins only. The driver of a net
 # into a clock gate whose clock pin is slower than LIMIT ps at the slow
-# corner becomes BUFFER; the drivers changed are returned.
+# corner becomes BUFFER. Where the driver is a BUFFER already, the gates over
+# the limit on that net get a BUFFER of their own at their centre, because
+# the net's wire, not its driver, makes their slew. The drivers changed and
+# the buffers added are returned.
 proc sharpen_gate_clocks {limit buffer} {
+  set block   [ord::get_db_block]
   set changed {}
+  set split   [dict create]
   foreach cell [get_cells -quiet * -filter "ref_name =~ ICG*"] {
     set pin  [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
     set slew [get_property $pin slew_max_rise]
     if {$slew <= $limit} { continue }
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set net    [get_nets -of_objects $pin]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
     set name   [get_full_name $driver]
-    if {[get_property $driver ref_name] eq $buffer || $name in $changed} { continue }
+    if {[get_property $driver ref_name] eq $buffer} {
+      dict lappend split [get_full_name $net] [list [get_full_name $pin] [get_full_name $cell] $slew]
+      continue
+    }
+    if {$name in $changed} { continue }
     replace_cell $name $buffer
     lappend changed $name
     puts [format "clock gates: %s at %.1f ps, driver %s now %s" [get_full_name $pin] $slew $name $buffer]
+  }
+
+  set index 0
+  dict for {net gates} $split {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach gate $gates {
+      lassign $gate pin cell slew
+      lappend pins [get_pins $pin]
+      set box [[$block findInst $cell] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / [dbu]}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / [dbu]}]
+      puts [format "clock gates: %s at %.1f ps on %s, whose driver is a %s" $pin $slew $net $buffer]
+    }
+    set count [llength $gates]
+    set inst [insert_buffer -buffer_cell $buffer -load_pins $pins \
+      -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+      -buffer_name gate_clock_buffer_$index -net_name gate_clock_net_$index]
+    set name [get_full_name $inst]
+    [[[$block findInst $name] findITerm Y] getNet] setSigType CLOCK
+    lappend changed $name
+    puts [format "clock gates: %d gates on %s now driven by %s" $count $net $name]
+    incr index
   }
   return $changed
 }

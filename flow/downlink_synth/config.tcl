@@ -85,8 +85,11 @@ proc level_outline {} {
 
 # ---------------------------------------------------------------- clock tree
 # Driver for a clock gate's net whose slew is over the tree's at the slow
-# corner once the tree is built; empty keeps the tree builder's own
-set GATE_CLOCK_BUFFER {}
+# corner once the tree is built; empty keeps the tree builder's own. The
+# tree builder drove the IFFT's row clock gates from a small buffer, and
+# their clock pins saw up to 98.8 ps of slew at the typical corner against
+# the tree's 60 ps.
+set GATE_CLOCK_BUFFER BUFx16f_ASAP7_75t_L
 
 # ---------------------------------------------------------------- derivative outline
 # A derivative's layout (OUTLINE=NAME in the environment, as make passes it)

@@ -77,7 +77,9 @@ report_cts -out_file $RESULTS/cts.tree
 if {$GATE_CLOCK_BUFFER ne ""} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  sharpen_gate_clocks $CTS_MAX_SLEW $GATE_CLOCK_BUFFER
+  if {[llength [sharpen_gate_clocks $CTS_MAX_SLEW $GATE_CLOCK_BUFFER]] > 0} {
+    detailed_placement
+  }
 }
 set tree_roots [lmap iterm [$clock_net getITerms] {$iterm getInst}]
 

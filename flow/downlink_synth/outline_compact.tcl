@@ -19,9 +19,3 @@ set PIN_TABLE        ""
 # 0.069 um from a partition's M6 pin of the same net at the same height, an
 # M6 strap broke the metal spacing rule.
 set PARTITION_GRID_HALO {2.16 0}
-
-# ---------------------------------------------------------------- clock tree
-# The first compact top's tree drove two of the IFFT's clock gates from a
-# BUFx4f 33 um away, beside three BUFx12f inputs, and their clock pins saw
-# 72.2 ps of slew at the typical corner against the tree's 60 ps.
-set GATE_CLOCK_BUFFER BUFx16f_ASAP7_75t_L
