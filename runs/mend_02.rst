@@ -44,6 +44,6 @@ Check                                      Result
 
 ``--record`` replaced the top's rows of ``mend_01`` in ``runs/signoff.csv``:
 setup slack +30.5 ps (+11.3 ps in ``mend_01``), hold +8.4 ps (+9.1 ps), cell
-area 7,635.8 um2, wire length 458,190 um, power 1,004.0 mW. The ``rtl``
+area 7,635.8 um2, wire length 458,186 um, power 1,004.0 mW. The ``rtl``
 check proved 10,376 of 10,737 registers, with 361 of 33,497 compare points
 on 20,000 random cycles.
