@@ -54,7 +54,8 @@ chip should take that mean as the block's clock latency.
 
 The figures below are late arrivals on extracted wires, derates included,
 from the flat timing of both final layouts in the own checks of run
-``release_02`` (release 1.1).
+``release_02`` (release 1.1). The top of release 1.2.1 is laid out anew, and
+its own figures are given in section 13; the partition's are unchanged.
 
 ======  ==============  ==============  =============  ==============  ==============
 Corner  ``clk`` pin to  Partition pin   ``clk`` pin    Mean of the     ``pclk`` pin
@@ -142,9 +143,10 @@ M8     horizontal  1.6         5.4         one pair a pitch  inside the block, j
                                                              via arrays
 =====  ==========  ==========  ==========  ================  ======================================
 
-The block draws 1,004.0 mW in the sustained workload at the typical corner,
-979.8 mW of it in the six partitions (run ``release_02``), which is
-1.43 A at 0.70 V.
+The block draws 1,003.9 mW in the sustained workload at the typical corner
+(run ``release_05``), 979.8 mW of it in the six partitions (run
+``release_02``, whose partition layout is unchanged), which is 1.43 A at
+0.70 V.
 
 The static drop of the block is limited to 3 % of the supply on each rail,
 from the M9 pins to any cell. It is shared between the levels, because their
@@ -155,7 +157,7 @@ nominal supply and runs at the typical corner. The results are listed below.
 ==================  ================  ================  ================  ===================
 Level               Limit             Drop VDD          Drop VSS          Run
 ==================  ================  ================  ================  ===================
-Top                 2 % (14.0 mV)     1.141 %, 7.99 mV  1.148 %, 8.04 mV  ``release_02``
+Top                 2 % (14.0 mV)     1.141 %, 7.99 mV  1.148 %, 8.04 mV  ``release_05``
 Partition           1 % (7.0 mV)      0.511 %, 3.58 mV  0.550 %, 3.85 mV  ``release_02``
 Both levels, sum    3 % (21.0 mV)     1.65 %, 11.6 mV   1.70 %, 11.9 mV
 Left to the chip                      1.35 %, 9.4 mV    1.30 %, 9.1 mV
@@ -222,31 +224,31 @@ as synchronous inputs.
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Each chain starts with a
 band of the spine's flops and passes three partition chains of 3,150 or 3,151
 flops, east to west (Floorplan and Power Plan, section 2.9). The chains of
-the final layout are listed below (run ``release_02``). Every flop
-inverts, so the data shifted out is the data shifted in, inverted when the
-chain length is odd.
+the final layout of release 1.2.1 are listed below (run ``release_05``).
+Every flop inverts, so the data shifted out is the data shifted in, inverted
+when the chain length is odd.
 
 =====  =======  =========  ===================================  =========
 Chain  Length   Top flops  Partition chains, in order           Out
 =====  =======  =========  ===================================  =========
-0      10,777   1,324      ``u_part5/1 u_part4/1 u_part3/1``    inverted
-1      10,777   1,327      ``u_part5/3 u_part4/3 u_part3/3``    inverted
-2      10,777   1,327      ``u_part5/2 u_part4/2 u_part3/2``    inverted
-3      10,778   1,328      ``u_part5/0 u_part4/0 u_part3/0``    unchanged
-4      10,777   1,324      ``u_part2/1 u_part1/1 u_part0/1``    inverted
-5      10,777   1,327      ``u_part2/0 u_part1/0 u_part0/0``    inverted
-6      10,777   1,327      ``u_part2/3 u_part1/3 u_part0/3``    inverted
-7      10,777   1,327      ``u_part2/2 u_part1/2 u_part0/2``    inverted
+0      10,779   1,326      ``u_part5/1 u_part4/1 u_part3/1``    inverted
+1      10,779   1,329      ``u_part5/3 u_part4/3 u_part3/3``    inverted
+2      10,780   1,330      ``u_part5/2 u_part4/2 u_part3/2``    unchanged
+3      10,780   1,330      ``u_part5/0 u_part4/0 u_part3/0``    unchanged
+4      10,779   1,326      ``u_part2/1 u_part1/1 u_part0/1``    inverted
+5      10,779   1,329      ``u_part2/0 u_part1/0 u_part0/0``    inverted
+6      10,779   1,329      ``u_part2/3 u_part1/3 u_part0/3``    inverted
+7      10,780   1,330      ``u_part2/2 u_part1/2 u_part0/2``    unchanged
 =====  =======  =========  ===================================  =========
 
-The chains hold 86,217 flops in all, so one load takes 10,778 shift cycles
+The chains hold 86,235 flops in all, so one load takes 10,780 shift cycles
 (107.8 us at 100 MHz). The 121 flops of the ``pclk`` domain form one segment
-of chain 5 (positions 29 to 149), between two lock-up latches
+of chain 5 (positions 28 to 148 of the layout's chain report), between two lock-up latches
 (``DLLx1_ASAP7_75t_R``, transparent while their clock is low):
 ``scan_lockup_pclk_in`` on ``clk`` ahead of it and ``scan_lockup_pclk_out``
 on ``pclk`` after it. Both ``pclk`` and ``clk`` must therefore pulse in every
 shift cycle, and both scan ports of chain 5 stay on ``clk``. The simulated
-shift of run ``release_02`` passed 128 bits through every chain of both
+shift of run ``release_05`` passed 128 bits through every chain of both
 levels.
 
 9 Hand-off files
@@ -382,7 +384,11 @@ ps).
 
 Release 1.3 is the block of release 1.2 in a smaller outline. Its function,
 registers, ports and port budgets are those of release 1.2, and both levels
-are laid out anew (Floorplan and Power Plan, section 14). Release 1.3 is not
+are laid out anew (Floorplan and Power Plan, section 14). The tree builds
+its top from the sources of release 1.2.1, but the compact layouts that
+this section describes (run ``compact_01``) were made from release 1.2's,
+before the output gain mend, and have not been made again. Its partition is
+at 89.58 % utilization, against the specification's start at 63 %. Release 1.3 is not
 yet released: its first whole sign-off (run ``compact_01``) passed both
 levels, and the partition views check (23 of 596 ports beyond 5 ps at SS)
 and the boundary path check (14 paths) failed, so the partition's views of
@@ -434,3 +440,39 @@ Pins                                                     Count  Edge   Layers   
 Every fourth M7 track over the die stays free for the chip's nets, as in
 release 1.2 (1,938 reserved tracks of the smaller die). The scan chains keep
 their ports and lengths (86,223 flops on eight chains, 10,778 cycles a load).
+
+13 Release 1.2.1
+================
+
+Release 1.2.1 is release 1.2 with one ``OUT_GAIN`` for both rails of every
+output sample, as Interface Specification, section 1.5, requires of a write
+while samples flow. Its registers, ports, port budgets and reset values are
+those of release 1.2, and software sees no other change. The top is laid
+out anew from the patched sources on the partition of release 1.1, which is
+unchanged (its hand-off files equal those of release 1.2).
+
+The outline, the partitions' places and every pin are those of release 1.2.
+``make check-pins`` compares the final DEF's 344 pins with release 1.2's,
+and the top's abstract that the hand-off writes from the final DEF is equal,
+byte for byte, to the one written from the release 1.2 top's DEF. The
+hand-off files that differ from release 1.2 are those of the top's new
+layout: its DEF, database, GDS, netlists, parasitics, timing views and
+boundary constraints, which a chip must read again.
+
+The twelve ``held_gain`` flops are scan flops, and the top's chains are
+stitched anew by place: 86,235 flops on the eight chains, the longest
+10,780 flops, so one load takes 10,780 shift cycles. Chains 0, 1 and 4 to
+6 shift the data out inverted and chains 2, 3 and 7 unchanged, which a
+chip's test program must take from this release's hand-off. The clock,
+power and drop figures of sections 2 and 5 change as follows (run
+``release_05``).
+
+=======================================  ====================  ====================
+Figure                                   Release 1.2           Release 1.2.1
+=======================================  ====================  ====================
+Clock insertion at SS, pin to any flop   422.1 ps              425.1 ps
+Top clock at the partition pins, SS      224.0 ps              230.6 ps
+Power with the partitions (TT)           1,004.0 mW            1,004.0 mW
+Static drop of the top, VDD and VSS      1.14 %, 1.15 %        1.14 %, 1.15 %
+Setup and hold, sign-off of the top      +8.3 ps, +9.5 ps      +30.5 ps, +8.4 ps
+=======================================  ====================  ====================

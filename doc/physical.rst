@@ -376,6 +376,13 @@ Clock-pin slew at the typical       45.9 ps             60 ps
 corner
 ==================================  ==================  ======
 
+The tree builder aims its slew at register pins only. After it, a clock gate
+whose clock pin is slower than 60 ps at the slow corner gets a BUFx16f as
+its net's driver, or, where the driver is one already, a BUFx16f of its own
+at the gates' centre (``GATE_CLOCK_BUFFER``). In the release 1.2.1 top three
+IFFT row gates shared a 200 um leaf net with five tree buffers at 95 ps, and
+get one buffer; the clock-pin slew at the typical corner is then 54.0 ps.
+
 2.11 Routing
 ------------
 
@@ -428,10 +435,11 @@ Hold WNS, final        +28.7       +8.6        +28.7       +8.6
 =====================  ==========  ==========  ==========  ==========
 
 The table is of an earlier build of the top. The final stage of the release
-1.1 top (run ``release_02``) reports setup of +1.6, +153.8, +122.8 and
-+423.0 ps and hold of +27.4, +10.0, +27.4 and +10.0 ps in the same four
-scenes, on the layout tool's extraction; its sign-off gives +8.5 ps setup
-and +9.5 ps hold.
+1.2.1 top (run ``release_05``) reports setup of +19.4, +164.8, +158.8 and
++440.2 ps and hold of +27.3, +10.3, +27.3 and +10.3 ps in the same four
+scenes, on the layout tool's extraction; its sign-off gives +30.5 ps setup
+and +8.4 ps hold. The release 1.1 top (run ``release_02``) read +1.6 ps of
+setup at func slow, and +8.5 ps at sign-off.
 
 Before the chains were stitched, the twelve partition ``scan_in`` pins fed
 straight from the top's ports failed setup in ``func`` by 86 ps, and in
