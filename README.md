@@ -9,7 +9,7 @@ collects the twelve beam channels, runs a 16-point IFFT and a 2x-oversampled
 polyphase synthesis filter, and holds the APB registers and the distribution
 of the time base and ingress. The design is SystemVerilog on the ASAP7 kit.
 
-![Routed top level: six partitions around the spine](doc/images/downlink_synth_final.png)
+![Routed top level of release 1.2.1: six partitions around the spine](doc/images/downlink_synth_final.png)
 
 ## Releases
 
@@ -18,96 +18,175 @@ the records and documents that report it come in the commits after. A git
 tag does not reach the repository that is handed over, so the releases are
 named by commit.
 
-| Release | Commit | Run behind its figures | Verdict |
-|---|---|---|---|
-| 1.3 (open) | not released | `compact_01`: `make signoff SIGNOFF_FLAGS=--record` at `43329c6` in the main build folder, daily bars | SIGNOFF PASS for both compact levels; the partition views check and the boundary path check fail (listed in `signoff/pending`); no release run yet |
-| 1.2 | `4cb18c3` | `release_04`: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `4cb18c3`, which signs off release 1.1 again and then the release 1.2 top, then `make handoff-eco` and `make check-handoff-eco` | SIGNOFF PASS at the release bars for the partition, the release 1.1 top and the release 1.2 top; every own check, the partition views check, the boundary path check and the equivalence proofs passed on both tops; the release 1.2 hand-off views passed (0 of 670) |
-| 1.1 | `de89007` | `release_02`: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `0ace1d0`, then the hand-off and its checks; `de89007` changes only the top views' correction of the hand-off, and the hand-off ran again there | SIGNOFF PASS at both levels at the release bars; every own check, the partition views check and the boundary path check passed; the top's hand-off views passed at `de89007` (they failed at `0ace1d0`, 16 of 670) |
-| 1.0 | `907f30a` | `release_01`: the same from a clean checkout of `1f36a51`, whose layouts `907f30a` keeps | SIGNOFF PASS at both levels at the release bars; the partition views check failed (178 of 596), listed |
+| Release | Commit | Run behind its figures | Verdict | Top laid out from this tree's sources |
+|---|---|---|---|---|
+| 1.2.1 | `2e044c8` | `release_05`: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `2e044c8`, then `make handoff` and `make check-handoff` | SIGNOFF PASS at the release bars for the partition (29 checks) and the top (30); every own check passed but the mutants of the mend; the hand-off views missed on one port (listed) | yes |
+| 1.3 (open) | not released | `compact_01`: the compact levels' sign-off with `--record` at `43329c6` (the recipe of `make signoff-compact`) in the main build folder, daily bars | SIGNOFF PASS for both compact levels; four own checks miss, listed in `signoff/pending`; no release run | no: `compact_01` laid out release 1.2's sources |
+| 1.2 | `4cb18c3` | `release_04`: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `4cb18c3`, which signs off release 1.1 again and then the release 1.2 top, then `make handoff-eco` and `make check-handoff-eco` | SIGNOFF PASS at the release bars for the partition, the release 1.1 top and the release 1.2 top; every own check passed | no: an ECO of the release 1.1 top, built at `89afb77` |
+| 1.1 | `de89007` | `release_02`: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `0ace1d0`, then the hand-off and its checks | SIGNOFF PASS at both levels at the release bars; every own check passed | no: the frozen RTL, built at `89afb77` |
+| 1.0 | `907f30a` | `release_01`: the same from a clean checkout of `1f36a51` | SIGNOFF PASS at both levels; the partition views check failed (178 of 596), listed | no |
 
-Release 1.0 stays buildable from its own commit: `907f30a` holds the flow,
-constraints and records of `release_01`, whose partition views the view
-check failed (178 of 596 ports beyond 5 ps, `views_01`, `handoff_03`).
+The partition of releases 1.0 to 1.2.1 is one layout: its final DEF, netlist,
+GDS, views and abstract in `release_05` are equal, byte for byte, to those of
+`release_04` (`runs/release_04.digest`).
+
+Which command builds which release:
+
+| Command | Release | Build folder |
+|---|---|---|
+| `make signoff` | 1.2.1: the partition and the top from their sources, the sign-off of both (`signoff/beam_pair.toml`, `signoff/downlink_synth.toml`), every own check, the clock and pin checks and the bench checks of the patch sets | `build/` |
+| `make handoff`, `make check-handoff` | 1.2.1: the hand-off and its view check | `build/handoff` |
+| `make signoff-compact` | 1.3: both compact levels and their sign-off (`signoff/beam_pair_compact.toml`, `signoff/downlink_synth_compact.toml`) and own checks | `build/compact` |
+| `make handoff-compact`, `make check-handoff-compact` | 1.3: the compact hand-off and its view check | `build/compact/handoff` |
+| `make signoff-release12`, `make release12-layouts`, `make eco`, `make handoff-eco` at commit `89afb77` | 1.1 and 1.2: the released levels from the frozen RTL, then the ECO top | `build/`, `build/eco` |
+| any command at commit `907f30a` | 1.0 | `build/` |
+
+The scripts of the release 1.2 ECO stay in the tree, outside the build and
+CI, and run at `89afb77`: `flow/downlink_synth/eco.tcl`,
+`flow/common/eco_cones.py`, `scripts/eco_picture.py`,
+`eco/dac_iq/changes.tsv`, `signoff/downlink_synth_eco.toml`, and the rebuild
+check `scripts/release_digest.py` with `runs/release_04.digest`. At
+`89afb77`, on this machine, `make release12-layouts` rebuilt release 1.2's
+three layouts equal to `release_04`'s, 13 of 13 files (`release12_rebuild_03`).
+
+## Release 1.2.1
+
+Release 1.2.1 is release 1.2 with one gain for both rails of every output
+sample. The formatter's one multiplier multiplies the in-phase value in one
+cycle and the quadrature value in the next, and an `OUT_GAIN` write that
+reached it between the two gave one sample two gains. `eco/out_gain/rtl.patch`
+takes the gain into a register with the sample, and the bench run
+`gain_order` writes `OUT_GAIN` 40 times while both rails carry signal, its
+writes landing in every cycle of the sample period (Verification Plan,
+section 5). No other setting is read in more than one cycle of one output
+sample or, ahead of the IFFT, of one frame: `OUT_ENABLE`, `IQ_SWAP` and
+`Q_NEGATE` act in the one cycle of the output register, and `GUARD_LEVEL`
+and `GUARD_MASK` in the one cycle that captures a frame's bins.
+
+Which sources build which part:
+
+| Sources | Builds |
+|---|---|
+| `rtl/`, `tb/` (RTL of `3420ca3`, locked bench) | the partition; the base of the top's sources |
+| `eco/dac_iq/*.patch`, then `eco/out_gain/*.patch`, on copies of `rtl/` and `tb/` (`make eco-src`, in `build/eco/src`) | the top's RTL and bench, for every top that the tree builds |
+| `flow/downlink_synth/pins_released.tsv` | the top's pins, those of releases 1.1 and 1.2 (`make check-pins`) |
+
+The top is laid out anew from these sources in the released outline, on
+the partition of release 1.1, with the flow of the tree. Every signal pin
+takes its layer and shape from the release 1.2 top (Physical Description,
+section 2.3), so the outline, the pins and the partitions' places are those
+of releases 1.1 and 1.2; without the table the pin placer had moved 335 of
+344 pins.
+
+Release 1.2.1 is signed off at `2e044c8` by its release run `release_05`, from a
+clean checkout with an empty build folder: SIGNOFF PASS for the partition (29 checks) and the top (30 checks) at the release bars; every own check passed but the mutants of the mend, and the hand-off's top views missed on one port, both listed in `signoff/pending`. The figures
+below are those of `release_05`, beside release 1.2's from `release_04`.
+
+| Figure | Release 1.2 (`release_04`) | Release 1.2.1 (`release_05`) |
+|---|---|---|
+| Sign-off of the top at the release bars | SIGNOFF PASS, 31 checks (an ECO of the release 1.1 top) | SIGNOFF PASS at the release bars, 30 checks |
+| Setup, func SS, sign-off: partition, top | +21.5 ps, +8.3 ps | +21.5 ps, +30.5 ps |
+| Hold, func FF, sign-off: partition, top | +7.8 ps, +9.5 ps | +7.8 ps, +8.4 ps |
+| Flat timing, func SS setup (own check, layout tool's extraction) | +1.7 ps, IFFT column path | +17.2 ps, a partition lane path (the top alone +19.4 ps, the IFFT +20.7 ps) |
+| Top slack through the views against flat timing | within 4.21 ps, 176 paths | within 3.59 ps, 176 paths |
+| Clock insertion at SS; top clock at the partition pins | 422.1 ps; 224.0 ps | 425.1 ps; 230.6 ps |
+| Scan chains | 8 at the top, 86,223 flops | 8, 86,235 (the 12 `held_gain` flops added) |
+| Cell area of the top; wire length | 7,648.4 um2; 452,976 um | 7,635.8 um2; 458,186 um |
+| Power with the partitions; static IR drop of the top | 1,004.0 mW; 1.15 % | 1,004.0 mW; 1.15 % |
+| SLVT share of the block | 12.6 % | 12.8 % |
+| Pins, outline, partition places | those of release 1.1 | equal to release 1.2's (`make check-pins`, 344 of 344) |
+
+What is not signed off in release 1.2.1, or is a listed miss:
+
+- The hand-off's top views (`make check-handoff`) miss on one port of 670
+  at SS: the view gives `s_axis_tready`'s output arrival 5.19 ps early for
+  setup (4.17 ps late for hold, within the 5 ps tolerance), both on the
+  optimistic side for a chip; FF passes. The cause is not found yet; it is
+  listed in `signoff/pending` and is the next work.
+- The mutants of the output gain mend (`make eco-mutants-out_gain`): 4 of 8
+  caught (50 %, bars 85 % and 70 %), listed in `signoff/pending`. The four
+  survivors keep `held_gain` out of reset, drop its reset or change its
+  reset value, and no test was found that shows them, since every output
+  sample is multiplied by the gain that `held_gain` took at that sample's
+  own capture (a formal proof was tried and did not finish in 15 minutes).
+  The two multiplier lines that read `held_gain` get no mutant, because
+  `scripts/eco_mutants.py` skips lines that hold a system function;
+  scratch copies with either partial product on the gain of every cycle
+  each failed `gain_order` on 20 writes. `make signoff` therefore exits
+  with an error after both sign-offs pass.
+- The sign-off command takes a bench of twelve runs at most, so its bench
+  of the top holds the eleven runs of release 1.1 and `dac_order`;
+  `gain_order` runs in `make eco-bench` and `make eco-bench-frozen`, and
+  the sign-off's coverage and mutant figures do not include it.
+- `gain_order` places each write's setup phase from the bench's own `pclk`
+  offset and period; a change of the bench clock moves the spread (the run
+  prints the phases it measured). Writes of `GUARD_LEVEL` and `GUARD_MASK`
+  while samples flow are not tested.
+- Ten mutants of release 1.2's change (`dac_iq`) survive, as in release
+  1.2 (section Release 1.2), and the items of release 1.1 below hold:
+  sampled DRC, typical-only SRAM views, the sign-off's `rtl` check not a
+  full proof for 361 of 33,497 compare points at the top (the DAC's gain
+  products among them; the project's own proof is full), the surviving
+  mutants 15, 106 and 108 at the top and 6 and 103 in the partition, and
+  no shift-mode view of the partition.
+- The compact outline's misses, listed under release 1.3, stay in
+  `signoff/pending` beside it.
 
 ## Release 1.3 (open)
 
-Release 1.3 is a derivative of release 1.2 in a smaller outline, for a chip
-that carries two of these blocks. Its function is release 1.2's, sample for
-sample: the partition comes from the frozen RTL's synthesis and the top from
-release 1.2's sources (`rtl/` with the patches of `eco/dac_iq/`). Both
-levels are laid out anew in `build/compact` (`OUTLINE=compact`), the
-partition at 90 % utilization by the floorplan's measure and the top about
-2:1 with 2.16 um channels without rows (Physical Description, section 14).
-Release 1.3 is not released yet. Its first whole sign-off, `compact_01`
-(`make signoff SIGNOFF_FLAGS=--record` at `43329c6`, daily bars, in the main
-build folder), gave SIGNOFF PASS for both compact levels, and the project's
-own checks passed but for two, which stand in `signoff/pending`:
+Release 1.3 is a derivative in a smaller outline, for a chip that carries
+two of these blocks. Both levels are laid out anew in `build/compact`
+(`OUTLINE=compact`), the partition at 90 % utilization by the floorplan's
+measure and the top about 2:1 with 2.16 um channels without rows (Physical
+Description, section 14). `make signoff-compact` builds it, and its top
+takes the same patched sources as release 1.2.1; its one whole sign-off,
+`compact_01` at `43329c6` (daily bars, in the main build folder), laid out
+the sources of release 1.2, before the output gain mend, and its top has
+not been laid out with the mend. That run gave SIGNOFF PASS for both compact
+levels, and the project's own checks passed but for those listed in
+`signoff/pending`:
 
+- `make check-utilization OUTLINE=compact`: the partition is at 89.58 % by
+  the floorplan's measure, against the specification's start at 63 %; its
+  outline's own bound (at least 70 %) is met.
 - `make check-partition-views`: 23 of 596 ports of the compact partition
   beyond 5 ps at SS (3 at TT, none at FF), the worst `scan_in[0]`'s required
   time, 9.45 ps early for setup.
 - `make check-boundary-paths`: 14 paths beyond 5 ps, two in the functional
   mode at SS (the views 6.10 and 5.47 ps under flat timing, on the safe side)
-  and the scan hops between partitions in the shift mode (8.5 to 9.3 ps over,
-  on slacks above 9,300 ps).
+  and the scan hops between partitions in the shift mode (8.5 to 9.3 ps
+  over, on slacks above 9,300 ps).
+- `make check-handoff-compact` (run `handoff_04`): `scan_out[0]`'s hold
+  arrival 5.38 ps early in the view at SS.
 
-Their cause in the compact partition is not yet found, and they are the next
-work, with the IFFT's column paths (below). `make handoff` built the compact hand-off (31 files) and `make
-check-handoff` failed it on `scan_out[0]`'s hold arrival, 5.38 ps early in
-the view at SS (`handoff_04`, listed). The release run from a clean
-checkout with `--release` has not run for release 1.3; release 1.2's whole sign-off has not run since these changes, while
-`make release12-layouts` rebuilt its three layouts equal to `release_04`'s
-(`release12_rebuild_02`).
-
-| Level | Release 1.2 die | Release 1.3 die | Goal |
-|---|---|---|---|
-| `beam_pair` | 189.216 x 129.060 um, 24,420 um2 | 162.432 x 106.380 um, 17,280 um2 | at most 22,000 um2 |
-| `downlink_synth` | 595.296 x 294.570 um, 175,356 um2 | 495.936 x 249.210 um, 123,592 um2 | at most 160,000 um2 |
-
-The partition's outline was chosen from nine trial floorplans judged at
-placement and global route (`compact_trials`); the figures of the first
-compact layouts of both levels are in `compact_layout_01`. The figures of
-`compact_01` beside those of release 1.2 (`release_04`):
+The causes of the view and boundary misses in the compact partition are not
+found yet. The figures of `compact_01` beside those of release 1.2
+(`release_04`):
 
 | Figure | Release 1.2 (`release_04`) | Release 1.3 (`compact_01`) |
 |---|---|---|
+| Die: partition, top | 24,420 um2, 175,356 um2 | 17,280 um2, 123,592 um2 (goals: at most 22,000 and 160,000) |
 | Setup, func SS, sign-off: partition, top | +21.5 ps, +8.3 ps | +14.6 ps, +9.4 ps |
 | Hold, func FF, sign-off: partition, top | +7.8 ps, +9.5 ps | +5.2 ps, +10.1 ps |
 | Flat timing, func SS (own check) | +1.7 ps | +4.5 ps |
 | Clock insertion at SS; top clock at the partition pins | 422.1 ps; 224.0 ps | 417.8 ps; 228.0 ps |
 | Power with the partitions; static drop, partition and top | 1,004.0 mW; 0.55 %, 1.15 % | 1,002.4 mW; 0.63 %, 1.41 % |
 | SLVT share of the block | 12.6 % | 12.6 % |
-| Partition utilization, floorplan's measure | 62.75 % | 89.58 % |
+| Partition utilization, floorplan's measure | 62.75 % | 89.58 % (a miss against 63 %) |
 
-![Release 1.3 compact top, routed](doc/images/downlink_synth_compact_final.png)
+![Release 1.3 compact top, routed (compact_01)](doc/images/downlink_synth_compact_final.png)
 
-What is open in release 1.3 beside the two misses above:
-
-- The IFFT's worst path runs again from the column registers into the
-  second stage (+6.0 ps flat at func SS): the column clock gate's branch
-  reaches them 47 ps after the capture clock, and a 27.7 ps hold buffer
-  stands on the path (Physical Description, section 14.6). Holding the
-  IFFT to the spine's centre gained 0.9 ps of flat timing in a trial but
-  left three M1 loops on clock leaf nets, and was not taken.
-- Parts of lanes 0 and 3 are placed on the far side of their context
-  stacks (654 and 564 registers), and the partition's rows are 97.5 %
-  full with padding before the clock tree and repair.
-- The sign-off command's equivalence check of the compact top left 357 of
-  33,527 compare points (the DAC's gain product) to random simulation;
-  the project's own proof of the same netlist is a full one.
-- The congestion maps of the trials (`scripts/congestion_map.py`) are an
-  estimate from route guides that leaves out power straps and the
-  router's derating.
-
-Which command builds and signs off which release:
-
-| Command | Release | Build folder |
-|---|---|---|
-| `make signoff` | 1.3: both compact levels, their sign-off (`signoff/beam_pair_compact.toml`, `signoff/downlink_synth_compact.toml`) and every own check | `build/compact` |
-| `make handoff`, `make check-handoff` | 1.3: the compact levels' hand-off and its view check | `build/compact/handoff` |
-| `make signoff-release12` | 1.1 and 1.2 as before: the released levels, then the ECO top | `build/`, `build/eco` |
-| `make release12-layouts` | 1.2: rebuilds its three layouts and compares their files with the digests of `release_04` (`runs/release_04.digest`) | `build/` |
-| `make handoff-eco`, `make handoff-release11` | the hand-offs of releases 1.2 and 1.1 | `build/eco/handoff`, `build/handoff` |
+Also open in release 1.3: the IFFT's worst path runs from the column
+registers into the second stage (+6.0 ps flat at func SS; the column clock
+gate's branch is 47 ps late and a 27.7 ps hold buffer stands on the path,
+Physical Description, section 14.6); parts of lanes 0 and 3 are placed on
+the far side of their context stacks, and the partition's rows are 97.5 %
+full with padding before the clock tree; the sign-off's equivalence check
+of the compact top left 357 of 33,527 compare points to random simulation
+(the project's own proof is a full one); the trials' congestion maps
+(`scripts/congestion_map.py`) are an estimate from route guides. The trials
+and the first layouts are recorded in `compact_trials` and
+`compact_layout_01`.
 
 ## Release 1.2
 
@@ -117,7 +196,10 @@ the in-phase sample on `dac_q`, and bit 2 `Q_NEGATE` negates the quadrature
 sample first, with -32768 taken to +32767 (Interface Specification, section
 3.1). With both bits 0, their reset value, the output is release 1.1's,
 sample for sample. The change is a late one, so it is made as an ECO of the
-routed release 1.1 top, and the partition is not touched.
+routed release 1.1 top, and the partition is not touched. Commit `89afb77`
+is the last that builds it; what follows describes that commit's build.
+This tree lays the top out anew for release 1.2.1 instead (section Release
+1.2.1).
 
 Which tree builds which release:
 
@@ -290,7 +372,25 @@ What is not signed off, or is a listed miss:
   boundary path check time those arcs against the partition's netlist
   (`views_02`, section 5). No shift-mode view is written.
 
-The figures below come from these runs, each with a record in `runs/`:
+## Runs
+
+The figures of this README come from these runs, each with a record in
+`runs/`:
+
+- `release_05`: `make signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout of `2e044c8`, both levels of release 1.2.1, then `make handoff` and
+  `make check-handoff` in the same clone
+- `mend_02`: the top laid out again with its clock gates' own buffer and
+  signed off with `--record`, with the top's checks, in the main build
+  folder, at `cea4b48`
+- `mend_01`: the first sign-off of the top laid out with the gain mend,
+  with `--record`, and the project's checks, in the main build folder, at
+  `a219ef4`; its top failed the clock check in CI (`ci_15`)
+- `release12_rebuild_03`: `make release12-layouts` in a fresh clone of
+  `89afb77` on an empty build cache, 13 of 13 files equal to `release_04`'s
+- `ci_16`: `.ci/run` on a fresh clone of `2e044c8`, with an empty `HOME`,
+  beside `release_05` (`ci_15` on `2e2e031` failed the top's clock check,
+  mended in `cea4b48`, and a mutant step that was stopped from outside)
 
 - `compact_01`, `compact_trials`, `compact_layout_01`, `handoff_04`: release
   1.3's sign-off at `43329c6`, trials and first layouts, and hand-off
@@ -341,12 +441,18 @@ The figures below come from these runs, each with a record in `runs/`:
   (`ci_05` passed the same way on the release commit `de89007`); `ci_07`
   on `0bc5c9b` has the release 1.2 steps
 
-The pictures in `doc/images/` are of the `release_02` layouts (the
-partition's equal to `release_01`'s), drawn by
-`flow/common/picture.tcl`: `*_final.png` as `make final` wrote them, and
-`*_place.png` (the placement density) as `make picture` wrote them at 480
-pixels wide (the top's in the main build folder, from a placed DEF equal,
-byte for byte, to that of `release_02`).
+The pictures in `doc/images/` are drawn by `flow/common/picture.tcl`:
+`downlink_synth_final.png` is the release 1.2.1 top as `make final` wrote it
+in `release_05`, `beam_pair_final.png` and `beam_pair_place.png` the
+partition of `release_02` (equal to every later release's), and
+`downlink_synth_place.png` the placement density of the release 1.1 top of
+`release_02`, 480 pixels wide.
+
+## Targets
+
+The targets of the specification, with the figures of release 1.2.1 and the
+run that gave each. The partition is the one layout of releases 1.0 to
+1.2.1, so its figures are those of every run since `release_02`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -354,53 +460,56 @@ byte for byte, to that of `release_02`).
 | Active streams in the workload | 768 | 768 | bench `workload` | met |
 | Start latency L | at most 192 cycles | 75 cycles | bench `latency` | met |
 | Latency spread over slots | 0 | 0 | bench `latency` | met |
-| Testbench runs | all pass | 11 of 11 | `release_02` | met |
-| Coverage of lines and branches | 90% | partition 98.8% / 96.7%, top 99.3% / 97.7% | `release_02` | met |
-| Mutants caught | 85% overall, 70% control | partition 29/30, 19/20; top 29/30, 18/20 | `release_02` | met, 5 survivors listed |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks | `release_02` | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks | `release_02` | met |
-| Setup slack, every mode and corner | >= 0 | partition +21.5 ps, top +8.5 ps (was +3.2) | `release_02` | met |
-| Hold slack, every mode and corner | >= 0 | partition +7.8 ps, top +9.5 ps | `release_02` | met |
-| Flat timing across the hierarchy | >= 0 | func SS +1.6 ps (+8.5 ps on the sign-off parasitics), func FF hold +7.8 ps; shift met | `release_02` | met, within 2 ps listed |
-| Top slack through the partition views against flat timing | within 5 ps, 20 worst paths each way, func and shift | within 4.2 ps on all 176 paths | `release_02` | met |
-| Partition views against the layout | every port within 5 ps, SS, TT, FF | VIEWS PASS, 0 of 596 (was 178 of 596) | `release_02` | met |
-| Top views against the layout | every port within 5 ps (APB 25 ps) | VIEWS PASS, 0 of 670 ports beyond tolerance at SS and FF, at `de89007` (16 of 670 at `0ace1d0`) | `release_02` | met |
-| Placed top, func SS | >= 0 | met (was -187.7 ps) | `closure_01` | met |
-| Static IR drop | 1% partition, 2% top | 0.55% partition, 1.15% top | `release_02` | met |
-| DRC, LVS | no marker | clean at both levels (DRC on 360 of 1,800 top and 50 of 247 partition windows) | `release_02` | met |
-| Die area | 24,500 um2 partition, 176,000 um2 top | 24,420 um2, 175,356 um2 | `release_02` | met |
-| Clock insertion, pin to any flop | at most 650 ps | 420.5 ps (SS) | `release_02` | met |
-| Top clock to partition pins | at most 250 ps | 224.0 ps (SS; 228.8 at release 1.0) | `release_02` | met |
-| Partition clock tree | at most 350 ps | 194.7 ps (SS) | `release_02` | met |
-| Clock trunk layers | M5/M6 partition, M6/M7 top | 0 shapes off the trunk layers at both levels | `release_02` | met |
-| Reserved M7 tracks | no shape on one | 0 of 2,326 tracks | `release_02` | met |
-| Cell padding | one site beside cells of five or more signal pins | no padded cell closer than its padding | `release_02` | met |
-| SLVT share, all cells | at most 28% | 12.6% | `release_02` | met |
-| Partition utilization | 63% | 61.4% by the final layout's cells, taps and macros; 62.75% by the floorplan's measure with padding, which the targets check now reads (`targets_02`) | `release_02` | met |
-| Scan shift through every chain | pattern out unchanged or inverted | 4 partition and 8 top chains, 86,217 flops | `release_02` | met |
-| Equivalence, final netlist to RTL | proved | proved at both levels | `release_02` | met |
-| CI | green, about 30 minutes | 25 passed, 0 failed, 26 minutes on an idle machine, laying out release 1.3's compact levels, with the release 1.2 bench (29 minutes beside the compact sign-off in `ci_13`); release 1.2's layouts are covered by `make release12-layouts` | `ci_14` at `63064f6` | met |
+| Testbench runs | all pass | 13 of 13 on the patched top (`make eco-bench`), 12 in the sign-off bench | `release_05` | met |
+| Coverage of lines and branches | 90% | partition 98.8% / 96.7%, top 99.3% / 97.8% (the sign-off bench's twelve runs) | `release_05` | met |
+| Mutants caught | 85% overall, 70% control | partition 29/30, 19/20; top 29/30, 18/20 | `release_05` | met, survivors listed |
+| Mutants of the patch sets' lines | 85% overall, 70% control | `dac_iq` 64/74, 43/53; `out_gain` 4/8, 2/4 | `release_05` | `out_gain` missed, listed |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks | `release_05` | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks | `release_05` | met |
+| Setup slack, every mode and corner | >= 0 | partition +21.5 ps, top +30.5 ps | `release_05` | met |
+| Hold slack, every mode and corner | >= 0 | partition +7.8 ps, top +8.4 ps | `release_05` | met |
+| Flat timing across the hierarchy | >= 0 | func SS +17.2 ps, func FF hold +7.8 ps; shift met | `release_05` | met |
+| Top slack through the partition views against flat timing | within 5 ps, 20 worst paths each way, func and shift | within 3.59 ps, 176 paths | `release_05` | met |
+| Partition views against the layout | every port within 5 ps, SS, TT, FF | VIEWS PASS, 0 of 596 | `release_05` | met |
+| Top views against the layout | every port within 5 ps (APB 25 ps) | 1 of 670 ports beyond tolerance at SS (`s_axis_tready`, 5.19 ps), 0 at FF | `release_05` | missed, listed |
+| Static IR drop | 1% partition, 2% top | 0.55% partition, 1.15% top | `release_05` | met |
+| DRC, LVS | no marker | clean at both levels (DRC on 360 of 1,800 top and 50 of 247 partition windows) | `release_05` | met |
+| Die area | 24,500 um2 partition, 176,000 um2 top | 24,420 um2, 175,356 um2 | `release_05` | met |
+| Clock insertion, pin to any flop | at most 650 ps | 425.1 ps (SS) | `release_05` | met |
+| Top clock to partition pins | at most 250 ps | 230.6 ps (SS) | `release_05` | met |
+| Partition clock tree | at most 350 ps | 194.7 ps (SS) | `release_05` | met |
+| Clock trunk layers | M5/M6 partition, M6/M7 top | 0 shapes off the trunk layers at both levels | `release_05` | met |
+| Reserved M7 tracks | no shape on one | 0 of 2,326 tracks | `release_05` | met |
+| Cell padding | one site beside cells of five or more signal pins | no padded cell closer than its padding | `release_05` | met |
+| SLVT share, all cells | at most 28% | 12.8 % | `release_05` | met |
+| Partition utilization, release 1.2.1 | starts at 63% | 62.75% by the floorplan's measure (cells after the scan swap, padding, taps, macros over the core) | `release_05` | met |
+| Partition utilization, release 1.3 | starts at 63% | 89.58% by the same measure | `compact_01`, `make check-utilization OUTLINE=compact` | missed, listed |
+| Scan shift through every chain | pattern out unchanged or inverted | 4 partition and 8 top chains, 86,235 flops | `release_05` | met |
+| Equivalence, final netlist to RTL | proved | proved at both levels | `release_05` | met |
+| CI | green, about 30 minutes | 28 passed, 2 listed misses, 0 failed, 25 minutes beside the release run | `ci_16` | met |
 
-What is closed: the specification, the reference model, the RTL of both
-levels at full size with `LANES = 4` (768 streams, 90 SRAM macros), the
-testbench, full scan at both levels, both levels routed to GDS with the
-partition's GDS placed six times at the top, the sign-off of both levels at
-the release bars, the three layout rules (cell padding, reserved M7 tracks,
-clock trunk layers), flat timing, the placed top's timing, the equivalence
-of both final netlists to the RTL, the partition's timing views against its
-layout, the top's slack across the partition pins against flat timing, and
-the hand-off folder with its views checked against the layouts.
-`signoff/pending` is empty, for release 1.1 and for release 1.2.
+What is closed in release 1.2.1: the specification, the reference model,
+the RTL of both levels at full size with `LANES = 4` (768 streams, 90 SRAM
+macros) with the patch sets of the top, the testbench, full scan at both
+levels, both levels routed to GDS with the partition's GDS placed six times
+at the top, the sign-off of both levels at the release bars, the three
+layout rules (cell padding, reserved M7 tracks, clock trunk layers), flat
+timing, the equivalence of both final netlists to the RTL, the partition's
+timing views against its layout, the top's slack across the partition pins
+against flat timing, the top's pins against release 1.2's, and the hand-off
+folder with its views checked against the layouts. Open: the rows of
+`signoff/pending` (the output gain mend's mutants, and release 1.3's four
+misses).
 
 ## Hand-off
 
-`make handoff` builds the hand-off of the newest release, release 1.3, in
-`build/compact/handoff/`, and `make handoff-release11` and `make
-handoff-eco` those of releases 1.1 and 1.2 in `build/handoff/` and
-`build/eco/handoff/`. Each is built from the final layouts of both levels
-and the parasitics of the sign-off runs, with a manifest of every file's
-size and checksum (`MANIFEST.tsv`); none of its files is committed. The
-Integration Notes, section 9, say what each is for.
+`make handoff` builds the hand-off of the newest release, release 1.2.1, in
+`build/handoff/`, and `make handoff-compact` that of the compact levels in
+`build/compact/handoff/`. Each is built from the final layouts of both
+levels and the parasitics of the sign-off runs, with a manifest of every
+file's size and checksum (`MANIFEST.tsv`); none of its files is committed.
+The Integration Notes, section 9, say what each is for, and section 13 what
+release 1.2.1 changes.
 
 | Folder | Contents |
 |---|---|
@@ -419,72 +528,59 @@ and FF. `make check-boundary-paths` sets the top's slack through the
 partition views beside flat timing's across the partition pins. `make
 rule-reports` writes the two rule reports to `build/reports/`.
 
-**RTL freeze** is declared at the RTL of commit `3420ca3`. That commit made
-the last RTL change, to the APB handshake after a core reset of the minimum
-length, which the `reset_pulse` run found; the runs since call for no
-further RTL change. A later RTL change needs a reason from a report, a
-review or a failing test.
+**RTL freeze** is declared at the RTL of commit `3420ca3`, which `rtl/` and
+`tb/` keep. Each change since is a patch set in `eco/` with its reason and
+its bench run (Verification Plan, section 5): `dac_iq` for a feature of
+release 1.2 and `out_gain` for the output gain defect of release 1.2.1.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, physical description, constraints, verification plan, design review, integration notes |
-| `rtl/` | RTL by unit, wrappers of the SRAMs, clock gates and synchronizers, the project's macro models |
+| `rtl/` | frozen RTL by unit, wrappers of the SRAMs, clock gates and synchronizers, the project's macro models |
+| `eco/` | the patch sets of the top's RTL and bench, in the order of `PATCH_SETS`, and the release 1.2 ECO's list of changed registers |
 | `model/` | bit-exact Python reference model and the generator of the constant tables |
 | `tb/`, `tests/` | self-checking top-level testbench, its generated cases and the model tests |
 | `constraints/` | SDC per level and mode |
-| `flow/` | layout flow library and each level's floorplan, pins, power grid, clock and routing stages |
-| `eco/` | the release 1.2 change as patches of `rtl/` and `tb/`, and its list of changed registers |
-| `signoff/`, `design.json`, `designs/` | sign-off configuration of both releases, the locked limits and the open items |
-| `scripts/` | the project's own checks (floorplan, reserved tracks, clock layers and insertion, scan shift, flat timing, targets) |
+| `flow/` | layout flow library and each level's floorplan, pins (with the released top's pin table), power grid, clock and routing stages |
+| `signoff/`, `design.json`, `designs/` | sign-off configurations, the locked limits and the open items (`signoff/pending`) |
+| `scripts/` | the project's own checks (floorplan, reserved tracks, clock layers and insertion, scan shift, flat timing, targets and utilization, pins, boundary paths, views) |
 | `runs/` | table and records of the runs, and the sign-off figures |
 | `tools/` | everything that names a particular tool, with versions and the tool of each step |
 
 ## Building
 
-`make final views LEVEL=beam_pair` builds the partition from its RTL to GDS
-and writes its views; `make final LEVEL=downlink_synth` then builds the top.
-Both take the released outline of releases 1.1 and 1.2 in `build/`, and
-with `OUTLINE=compact` the compact outline of release 1.3 in
-`build/compact`, whose top needs `make eco-src OUTLINE=compact` too.
-`make signoff` signs off release 1.3 (section Release 1.3). `make
-signoff-release12` rebuilds the released levels and runs the sign-off command on each,
-then the project's own checks (`make own-checks`, which also writes the
-clock-tree layer and reserved-track reports to `build/reports/`), `make
-check-partition-views`, `make check-boundary-paths` and `make equiv` at
-each level; `SIGNOFF_FLAGS=--release` runs either sign-off at the release
-bars, as the releases did. Then `make handoff` builds the
-hand-off folder, `make check-handoff` and `make check-partition-views`
-check its views, and `make check-boundary-paths` compares the top's slack
-with flat timing across the partition pins (section Hand-off). `make bench` runs the testbench, `make equiv LEVEL=...` the
-equivalence proof, and `python3 -m pytest tests` the model tests. The tool
-behind each step is listed in Tools, section 2, in `tools/`. Each level's
-layout runs at a fixed thread count, set in the `Makefile`, because a
-layout repeats exactly only at the count that built it. On this machine
-(15 cores, 47 GB) the release's `make signoff` took 109 minutes from an
-empty build folder for release 1.1 alone (`release_02`), and 162 minutes
-with the release 1.2 top and its checks (`release_04`).
+`make signoff` builds release 1.2.1 in `build/` from its sources and signs
+it off: `make final views LEVEL=beam_pair` (the partition, from its RTL to
+GDS, and its views), `make final LEVEL=downlink_synth` (the top, from the
+patched sources that `make eco-src` writes to `build/eco/src`), the sign-off
+command on each level, then the project's own checks (`make own-checks`,
+which also writes the clock-tree layer and reserved-track reports to
+`build/reports/`), `make check-partition-views`, `make check-boundary-paths`,
+`make check-pins`, the bench checks of the patch sets (`make eco-bench`,
+`make eco-bench-frozen`, `make eco-mutants`) and `make equiv` at each
+level. `SIGNOFF_FLAGS=--release` runs both sign-offs at the release bars,
+as a release does. Then `make handoff` builds the hand-off folder and `make
+check-handoff` checks its views (section Hand-off). With `OUTLINE=compact`
+the same level targets build the compact outline of release 1.3 in
+`build/compact`, and `make signoff-compact` signs it off. `make bench` runs
+the testbench on the frozen sources, `make eco-bench` on the patched ones,
+`make check-utilization` judges the partition's floorplan against the
+specification's 63 %, and `python3 -m pytest tests` runs the model tests.
+The tool behind each step is listed in Tools, section 2, in `tools/`. Each
+level's layout runs at a fixed thread count, set in the `Makefile`, because
+a layout repeats exactly only at the count that built it. On this machine (15 cores) the release's `make signoff` took 78 minutes from an empty build folder (`release_05`), and `make handoff` and `make check-handoff` 4 more.
 
 `make trial-route OUTLINE=compact BUILD=build/trials/N
 OUTLINE_TRIAL=FILE` lays a trial floorplan out to the repair on global
-routes and maps its routing demand (run `compact_trials`).
-
-Release 1.2: `make eco` lays out the changed top as an ECO of the built
-release 1.1 top in `build/eco/downlink_synth`, `make signoff-eco` signs it
-off and runs the same checks on it in `build/eco`, `make handoff-eco` and
-`make check-handoff-eco` build and check its hand-off in
-`build/eco/handoff`, and `make eco-bench`, `make eco-bench-frozen` and
-`make eco-mutants` run the bench of the change (Verification Plan, section
-5), and `make equiv LEVEL=downlink_synth_eco` proves the ECO's final
-netlist against the patched RTL. `make signoff-release12` ends
-with `make signoff-eco`. `make -n signoff`, `make -n signoff-release12` and `make -n signoff-eco` are no dry runs:
-their recipes call make, so make runs them whole, sign-off included.
+routes and maps its routing demand (run `compact_trials`). `make -n
+signoff` and `make -n signoff-compact` are no dry runs: their recipes call
+make, so make runs them whole, sign-off included.
 
 The project needs the installed `signoff` command, which is its sign-off:
-`signoff run signoff/beam_pair.toml`, then `signoff run
-signoff/downlink_synth.toml` and `signoff run
-signoff/downlink_synth_eco.toml` for release 1.2, `signoff run
+`signoff run signoff/beam_pair.toml` and `signoff run
+signoff/downlink_synth.toml` for release 1.2.1, `signoff run
 signoff/beam_pair_compact.toml` and `signoff run
 signoff/downlink_synth_compact.toml` for release 1.3. Only its verdict
 SIGNOFF PASS counts as signed off.
