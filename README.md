@@ -497,9 +497,9 @@ layout rules (cell padding, reserved M7 tracks, clock trunk layers), flat
 timing, the equivalence of both final netlists to the RTL, the partition's
 timing views against its layout, the top's slack across the partition pins
 against flat timing, the top's pins against release 1.2's, and the hand-off
-folder with its views checked against the layouts. Open: the rows of
-`signoff/pending` (the output gain mend's mutants, and release 1.3's four
-misses).
+folder. Open: the rows of `signoff/pending`, which are the output gain
+mend's mutants, the hand-off's top view of `s_axis_tready` (5.19 ps against
+5 ps at SS) and release 1.3's four misses.
 
 ## Hand-off
 
