@@ -295,36 +295,36 @@ The items below were not checked, or rest on estimates.
 - The memories are black boxes in DRC and LVS, and their power is that of
   their Liberty views plus the specification's figure per macro.
 - Flat timing of both levels meets setup and hold in both modes at SS and
-  FF, by +1.6 ps of setup at the slow corner (run ``release_02``), on the
-  top's IFFT path from ``u_ifft.column_q[2][5]`` to
-  ``u_ifft.u_second_stage.even_diff_q[19]``. It is the project's own check
-  in the layout tool's timer, on that tool's extraction; on the sign-off
-  parasitics the same check gives +8.5 ps, equal to the top's sign-off
-  slack. It also adds a term for inputs that switch together on some adder
-  carry arcs of the partitions that neither level's sign-off counts (run
-  ``flat_02``).
+  FF, by +17.2 ps of setup at the slow corner (run ``release_05``), on a
+  partition lane path; the top's own worst is +19.4 ps. It is the project's
+  own check in the layout tool's timer, on that tool's extraction. It also
+  adds a term for inputs that switch together on some adder carry arcs of
+  the partitions that neither level's sign-off counts (run ``flat_02``).
 - The partition's timing views (``lib/beam_pair_*.lib``) are those that the
   flow's view correction stage writes: the launching register's late clock
   latency in the setup arcs of each output, its early latency in the hold
   arcs. They agree with the partition's layout within 5 ps at every port at
-  SS, TT and FF (``make check-partition-views``, run ``release_02``). Their
-  arcs hold the partition's 5 % derates, so a chip that times the block by
-  level sets the derates of those cells to 1, as the block's constraints
-  do (Timing Constraints, section 2). Across the partition pins the top's
-  slack through the views agrees with flat timing within 5 ps in both modes
-  (``make check-boundary-paths``, run ``release_02``). The views are written
-  in the functional mode only; the shift mode reads them at the scan ports.
+  SS, TT and FF (``make check-partition-views``, runs ``release_02`` and
+  ``release_05``). Their arcs hold the partition's 5 % derates, so a chip
+  that times the block by level sets the derates of those cells to 1, as
+  the block's constraints do (Timing Constraints, section 2). Across the
+  partition pins the top's slack through the views agrees with flat timing
+  within 5 ps in both modes (``make check-boundary-paths``, runs
+  ``release_02`` and ``release_05``). The views are written in the
+  functional mode only; the shift mode reads them at the scan ports.
   At release 1.0 the views carried the midway latency and were derated a
   second time at the top (runs ``views_01``, ``views_02``).
 - The block's constraints source the sign-off command's helper for the mean
   clock arrival. A chip flow without it reads the boundary constraints of
   ``sdc/`` instead, which give the same budgets as plain delays.
-- The hand-off folder was built and its top views checked (``make
-  check-handoff``) on the release layouts and the parasitics of the release
-  sign-off runs (run ``release_02``): VIEWS PASS, 0 of 670 ports beyond
-  tolerance at SS and FF, once the top views' correction no longer added a
-  term for the partition's arc spread (commit ``de89007``; with it, 16 of
-  670 failed). TT and the shift mode of the top's views were not compared.
+- The hand-off folder of release 1.2.1 was built and its top views checked
+  (``make check-handoff``) on the release layouts and the parasitics of the
+  release sign-off runs (run ``release_05``): VIEWS FAIL, 1 of 670 ports
+  beyond tolerance at SS and none at FF. The view gives ``s_axis_tready``'s
+  output arrival 5.19 ps early for setup and 4.17 ps late for hold, both on
+  the optimistic side, so a chip that times the block by its views should
+  keep 5.2 ps of margin on that port at SS until the view is mended. TT and
+  the shift mode of the top's views were not compared.
 - The reserved-track report checks that no block shape overlaps a reserved
   track. The spacing of a chip wire on that track to block metal on the
   neighbouring tracks rests on the M7 track pitch and was not checked with a
