@@ -233,11 +233,11 @@ proc sharpen_gate_clocks {limit buffer} {
     set net    [get_nets -of_objects $pin]
     set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
     set name   [get_full_name $driver]
+    if {$name in $changed} { continue }
     if {[get_property $driver ref_name] eq $buffer} {
       dict lappend split [get_full_name $net] [list [get_full_name $pin] [get_full_name $cell] $slew]
       continue
     }
-    if {$name in $changed} { continue }
     replace_cell $name $buffer
     lappend changed $name
     puts [format "clock gates: %s at %.1f ps, driver %s now %s" [get_full_name $pin] $slew $name $buffer]
