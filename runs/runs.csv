@@ -84,3 +84,4 @@ mend_02,2026-12-28,downlink_synth,top laid out again with the clock gates' own b
 ci_16,2026-12-28,both,CI 28 passed 2 listed 0 failed (1518 s) beside release_05,,,,,,,2e044c8
 release_05,2026-12-28,both,make signoff --release from a clean checkout of 2e044c8 (release 1.2.1): SIGNOFF PASS beam_pair (29) and downlink_synth (30) at the release bars; own checks pass but eco-mutants out_gain (listed); check-handoff 1 of 670 at SS (s_axis_tready 5.19 ps; listed),+30.5,0.0,+8.4,0,0,175356,2e044c8
 ci_17,2026-12-28,both,CI 28 passed 2 listed 0 failed (1462 s) on an idle machine,,,,,,,dc81507
+ci_18,2026-12-28,both,CI 28 passed 2 listed 0 failed (1443 s) on an idle machine after the clock-gate rule mend,,,,,,,1a92815

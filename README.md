@@ -388,7 +388,8 @@ The figures of this README come from these runs, each with a record in
   `a219ef4`; its top failed the clock check in CI (`ci_15`)
 - `release12_rebuild_03`: `make release12-layouts` in a fresh clone of
   `89afb77` on an empty build cache, 13 of 13 files equal to `release_04`'s
-- `ci_17`: `.ci/run` on a fresh clone of `dc81507`, with an empty `HOME`
+- `ci_18`: `.ci/run` on a fresh clone of `1a92815`, with an empty `HOME`
+  (`ci_17` passed the same way on `dc81507`)
 - `ci_16`: `.ci/run` on a fresh clone of `2e044c8`, with an empty `HOME`,
   beside `release_05` (`ci_15` on `2e2e031` failed the top's clock check,
   mended in `cea4b48`, and a mutant step that was stopped from outside)
@@ -487,7 +488,7 @@ run that gave each. The partition is the one layout of releases 1.0 to
 | Partition utilization, release 1.3 | starts at 63% | 89.58% by the same measure | `compact_01`, `make check-utilization OUTLINE=compact` | missed, listed |
 | Scan shift through every chain | pattern out unchanged or inverted | 4 partition and 8 top chains, 86,235 flops | `release_05` | met |
 | Equivalence, final netlist to RTL | proved | proved at both levels | `release_05` | met |
-| CI | green, about 30 minutes | 28 passed, 2 listed misses, 0 failed, 24 minutes on an idle machine (25 minutes beside the release run in `ci_16`, on `2e044c8`) | `ci_17` at `dc81507` | met |
+| CI | green, about 30 minutes | 28 passed, 2 listed misses, 0 failed, 24 minutes on an idle machine (25 minutes beside the release run in `ci_16`, on `2e044c8`) | `ci_18` at `1a92815` | met |
 
 What is closed in release 1.2.1: the specification, the reference model,
 the RTL of both levels at full size with `LANES = 4` (768 streams, 90 SRAM
