@@ -1,25 +1,23 @@
 --- a/rtl/top/dac_formatter.sv
 +++ b/rtl/top/dac_formatter.sv
-@@ -96,6 +96,18 @@
+@@ -96,6 +96,16 @@
      held_q <= sample_q;
    end
  
 +  // The gain of a sample is taken with the sample, so that both of its
 +  // multiplies, I and then Q, use one gain whenever OUT_GAIN is written.
++  // Like held_i and held_q it has no reset: each capture loads it, and no
++  // output takes a product made before the first capture after reset.
 +  logic [11:0] held_gain;
 +
 +  always_ff @(posedge capture_clock) begin
-+    if (reset) begin
-+      held_gain <= 12'h100;
-+    end else begin
-+      held_gain <= gain_local;
-+    end
++    held_gain <= gain_local;
 +  end
 +
    always_ff @(posedge capture_clock) begin
      if (reset) begin
        held_first <= 1'b0;
-@@ -122,8 +134,8 @@
+@@ -122,8 +132,8 @@
    logic signed [42:0] scaled_high;
  
    always_ff @(posedge clk) begin
