@@ -10,7 +10,8 @@ writes a copy of the patched sources with every mutant behind one run-time
 select (+mutant=N), so that the bench is built once. The run step gives each
 mutant the runs in order until one fails or hangs, which catches it, and
 writes mutants.csv and summary.txt. It passes when every run passes with no
-mutant on and the bars below are met.
+mutant on and the bars below are met; the control bar has nothing to judge
+(N/A) where the changed lines draw no control mutant.
 
 --runs and --cases point the runs at another run list or case folder. The
 cases of tests/gen_cases.py --without-windows judge no DAC sample, and the
@@ -79,7 +80,7 @@ def added_lines(patch_text):
 TOKEN = re.compile(r"""
     (?P<space>\s+)
   | (?P<number>\d+\s*'[sS]?[bBoOdDhH]\s*[0-9a-fA-FxXzZ_]+ | '[01] | \d+)
-  | (?P<ident>[A-Za-z_][\w$]*)
+  | (?P<ident>[A-Za-z_][\w$]*|\$(?:signed|unsigned)\b)
   | (?P<op><<<|>>>|===|!==|==|!=|<=|>=|&&|\|\||<<|>>|~&|~\||~\^|\^~|::|[-+*/%&|^~!<>?:()\[\]{},.;'#@=])
 """, re.X)
 
@@ -186,7 +187,7 @@ def expression_mutants(text):
 
 # ---------------------------------------------------------------- source reading
 
-DECLARATION = re.compile(r"^\s*(?:(?:input|output|inout)\s+)?(?:logic|wire|reg|bit)\s+(?:signed\s+)?"
+DECLARATION = re.compile(r"^\s*(?:(?:input|output|inout)\s+)?(?:logic|wire|reg|bit)\s+(signed\s+)?"
                          r"(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?(.*)$")
 SKIPPED_START = re.compile(r"^\s*(?:logic|wire|reg|bit|int|integer|localparam|parameter|typedef|function|endfunction|"
                            r"module|endmodule|input|output|inout|import|always\w*|initial|case|endcase|for|`)\b")
@@ -197,18 +198,21 @@ def code_of(line):
 
 
 def widths_of(lines):
-    """Width of every signal declared with a numeric range or none."""
+    """Width of every signal declared with a numeric range or none, and the names declared signed."""
     widths = {}
+    signed = set()
     for line in lines:
         match = DECLARATION.match(code_of(line))
         if not match:
             continue
-        width = 1 if match.group(1) is None else abs(int(match.group(1)) - int(match.group(2))) + 1
-        for name in match.group(3).rstrip(";,").split(","):
+        width = 1 if match.group(2) is None else abs(int(match.group(2)) - int(match.group(3))) + 1
+        for name in match.group(4).rstrip(";,").split(","):
             name = name.strip().split("[")[0].split("=")[0].strip()
             if re.fullmatch(r"[A-Za-z_]\w*", name):
                 widths[name] = width
-    return widths
+                if match.group(1):
+                    signed.add(name)
+    return widths, signed
 
 
 def checker_lines(lines):
@@ -278,8 +282,11 @@ class Holder:
 def holders_of(line, widths):
     """Conditions, assignments and one-bit connections of one line of code."""
     code = code_of(line)
-    if not code.strip() or "$" in code or SKIPPED_START.match(code):
+    if not code.strip() or SKIPPED_START.match(code):
         return []
+    other = re.search(r"(?<![\w$])\$(?!(?:signed|unsigned)\b)\w*", code)
+    if other:
+        raise ValueError(f"no mutants are drawn through the system function {other.group()}")
     items = tokens(code)
     found = []
     position = 0
@@ -384,7 +391,7 @@ def input_ports(source, module):
 
 def mutants_of(path, lines, numbers, source):
     """Mutants of the given lines, with their holders for the instrumented copy."""
-    widths = widths_of(lines)
+    widths, signed = widths_of(lines)
     checkers = checker_lines(lines)
     found = []
     held = {}
@@ -437,8 +444,10 @@ def mutants_of(path, lines, numbers, source):
                     changes.append(("register", f"{holder.target} stuck at 1", "1'b1", True))
                     changes.append(("register", f"{holder.target} inverted", f"~({value})", True))
                 else:
+                    # a signed mask keeps a signed right-hand side signed in the select chain
+                    base = "sh" if holder.target in signed else "h"
                     for bit in (0, holder.width - 1):
-                        mask = f"{holder.width}'h{1 << bit:x}"
+                        mask = f"{holder.width}'{base}{1 << bit:x}"
                         changes.append(("register", f"{holder.target}[{bit}] inverted", f"({value}) ^ {mask}", False))
             seen = set()
             for kind, description, text, control in changes:
@@ -529,7 +538,11 @@ def instrument(args):
             if number > len(lines) or lines[number - 1] != text:
                 print(f"eco_mutants: FAIL: {source / path} line {number} is not the patch's added line")
                 return 1
-        found, held = mutants_of(path, lines, added, source)
+        try:
+            found, held = mutants_of(path, lines, added, source)
+        except ValueError as error:
+            print(f"eco_mutants: FAIL: {source / path}: {error}")
+            return 1
         for mutant in found:
             mutant["id"] = len(mutants) + 1
             mutants.append(mutant)
@@ -636,12 +649,18 @@ def judge(args):
     caught_control = sum(1 for caught in control if caught)
     share_all = caught_all / total
     share_control = caught_control / len(control) if control else 0.0
-    passed = share_all >= BAR_ALL and bool(control) and share_control >= BAR_CONTROL
+    # A set whose changed lines hold no control logic draws no control mutant, and its control bar
+    # has nothing to judge; the bar over all mutants still holds.
+    passed = share_all >= BAR_ALL and (not control or share_control >= BAR_CONTROL)
     lines.append("")
     lines.append(f"runs: {' '.join(runs)}" + (f" (cases from {args.cases})" if args.cases else ""))
     lines.append(f"all mutants:     {caught_all:3d} of {total:3d} caught ({100 * share_all:5.1f} %, bar {100 * BAR_ALL:.0f} %)")
-    lines.append(f"control logic:   {caught_control:3d} of {len(control):3d} caught ({100 * share_control:5.1f} %, "
-                 f"bar {100 * BAR_CONTROL:.0f} %)")
+    if control:
+        lines.append(f"control logic:   {caught_control:3d} of {len(control):3d} caught ({100 * share_control:5.1f} %, "
+                     f"bar {100 * BAR_CONTROL:.0f} %)")
+    else:
+        lines.append(f"control logic:   no mutant: the changed lines hold no control logic, so the bar of "
+                     f"{100 * BAR_CONTROL:.0f} % has nothing to judge (N/A)")
     lines.append(f"ECO MUTANTS {'PASS' if passed else 'FAIL'}")
     summary = "\n".join(lines) + "\n"
     (out / "summary.txt").write_text(summary)
