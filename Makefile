@@ -286,7 +286,7 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(shell find rtl tb -type f)
 
 # Each set adds a bench run for its change.
 dac_iq_RUNS   := dac_order
-out_gain_RUNS := gain_order
+out_gain_RUNS := gain_order gain_round
 ECO_RUNS      := $(foreach set,$(PATCH_SETS),$($(set)_RUNS))
 
 # The sign-off command takes a bench of twelve runs at most, so its bench

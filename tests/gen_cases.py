@@ -1170,8 +1170,6 @@ PCLK_FIRST_FALL_PS = 11_234
 def gain_order(case):
     """OUT_GAIN written 40 times while both rails carry guard tones, with setup phases spread over the
     sample period; every sample must carry one gain on both rails."""
-    ready = case.power_on_release + READY_BOUND
-
     # The multiplier takes the gain in two six-bit halves. 0x155 and 0x0AA differ in every bit of
     # both, and each differs from the reset value 0x100 in both, so that a half that takes the gain
     # of another cycle also shows.
@@ -1180,8 +1178,13 @@ def gain_order(case):
     # Bins 0, 7 and 8 at (5000, -4000) keep every sample at least 1,636 from zero on both rails at
     # unity gain and below saturation at 0x155, so that each rail of each sample tells the gains
     # apart. Bins 0 and 7 alone cancel once in 16 samples.
-    guard_level = 0xF0601388
-    guard_mask = 0x7
+    gain_writes(case, gains, 0xF0601388, 0x7)
+
+
+def gain_writes(case, gains, guard_level, guard_mask):
+    """OUT_GAIN written with gains[1:] in turn, 36 pclk cycles apart, from gains[0] (the reset value)
+    while both rails carry the guard tones of guard_level and guard_mask."""
+    ready = case.power_on_release + READY_BOUND
 
     def settings(gain):
         return model.Registers.from_words(out_gain=gain, guard_level=guard_level, guard_mask=guard_mask)
@@ -1205,10 +1208,10 @@ def gain_order(case):
     k = 0
     while write_time(k) < ready + 1800:
         k += 1
-    case.compare([], ready + 1000, write_time(k) - 44, settings(0x100))
+    case.compare([], ready + 1000, write_time(k) - 44, settings(gains[0]))
 
     phases = [0, 0, 0, 0]
-    for number in range(GAIN_WRITES):
+    for number in range(len(gains) - 1):
         before, after = gains[number], gains[number + 1]
         time = write_time(k)
         n_first, n_last = case.sample_range(time - 40, time + 184)
@@ -1222,12 +1225,77 @@ def gain_order(case):
         case.switch([], time, settings(before), settings(after), time - 40, time + 184)
         k += GAIN_STEP_PCLK
         case.compare([], time + 188, write_time(k) - 44, settings(after))
-    if min(phases) < GAIN_WRITES // 4 - 2:
+    if min(phases) < (len(gains) - 1) // 4 - 2:
         raise ValueError(f"{case.name}: setup phases {phases} leave part of the sample period uncovered")
 
     end = write_time(k)
     case.read(end, "OUT_GAIN", gains[-1])
     case.counters(end, {})
+
+
+def guard_products(guard_level, guard_mask):
+    """Products before rounding, acc times OUT_GAIN / OUT_GAIN, of the 16 samples of the settled
+    guard-tone pattern on both rails (the pattern repeats every two frames)."""
+    regs = model.Registers.from_words(guard_level=guard_level, guard_mask=guard_mask)
+    first, last = 1000, 1015
+    frame_first, frame_last = first // model.HOP - 7, last // model.HOP
+    frames = np.arange(frame_first, frame_last + 1, dtype=np.int64)
+    channel_i, channel_q = model.beam_channels([], frame_first, frame_last)
+    bins_i, bins_q = model.collect(channel_i, channel_q, regs)
+    v_i, v_q = model.ifft16(bins_i, bins_q, frames)
+    acc_i, acc_q = model.synthesize(v_i, v_q)
+    offset = first - model.HOP * frame_first
+    return np.concatenate([acc_i.reshape(-1)[offset:offset + 16], acc_q.reshape(-1)[offset:offset + 16]])
+
+
+def rounding_edge_gains(acc, gains):
+    """Gains from ``gains`` at which some sample of ``acc`` lies within 64 of a rounding step, on the
+    side where one more or one less in the lowest bit of the upper six-bit partial product
+    (acc times gain[11:6], weighted 64) moves the rounded output."""
+    products = acc[None, :] * gains[:, None] + (1 << 19)
+    upper = acc[None, :] * (gains[:, None] >> 6)
+    step = np.where((upper & 1) == 0, 64, -64)
+    plain = np.clip(products >> 20, -32768, 32767)
+    moved = np.clip((products + step) >> 20, -32768, 32767)
+    return gains[(plain != moved).any(axis=1)]
+
+
+def gain_round(case):
+    """OUT_GAIN written 40 times as in gain_order, with gains at which guard-tone samples lie next to
+    a rounding step of the output, so that a gain multiply that is off by one in the lowest bit of
+    its upper partial product shows in the samples between the writes."""
+    # Guard levels of random phase and size drawn in turn, each with its settled 16-sample pattern;
+    # the first whose samples stay at least 300 from zero at unity gain on both rails and that has
+    # eight or more such gains, each below saturation on every sample, is taken.
+    for _ in range(200):
+        size = int(case.rng.integers(1000, 3000))
+        level_i, level_q = (int(value) for value in case.rng.integers(-size, size, 2))
+        guard_level = (level_i & 0xFFFF) | (level_q & 0xFFFF) << 16
+        acc = guard_products(guard_level, 0x7)
+        peak = int(np.abs(acc).max())
+        if int(np.abs(acc).min()) < 300 << 12:
+            continue
+        edges = rounding_edge_gains(acc, np.arange(0x080, min(0xFFF, (32767 << 20) // peak) + 1, dtype=np.int64))
+        if len(edges) >= 8:
+            break
+    else:
+        raise ValueError(f"{case.name}: no guard level has eight gains at a rounding step")
+
+    # Eight of them, spread over the range, in an order in which each differs from the next in both
+    # six-bit halves, so that a half that takes the gain of another cycle also shows.
+    chosen = [int(edges[round(i * (len(edges) - 1) / 7)]) for i in range(8)]
+    interleaved = [chosen[i] for i in (0, 4, 1, 5, 2, 6, 3, 7)]
+
+    def apart(before, after):
+        return (before >> 6) != (after >> 6) and (before & 63) != (after & 63)
+
+    for turn in range(8):
+        order = interleaved[turn:] + interleaved[:turn]
+        if apart(0x100, order[0]) and all(apart(a, b) for a, b in zip(order, order[1:] + order[:1])):
+            break
+    else:
+        raise ValueError(f"{case.name}: no order of {[hex(g) for g in chosen]} keeps neighbours apart in both halves")
+    gain_writes(case, [0x100] + [order[n % 8] for n in range(GAIN_WRITES)], guard_level, 0x7)
 
 
 # ---------------------------------------------------------------- four-state run
@@ -1262,6 +1330,7 @@ RUNS = {
     "reset_both": (reset_both, 13_000_005, 18),
     "dac_order": (dac_order, 16_000_013, 23),
     "gain_order": (gain_order, 18_000_003, 24),
+    "gain_round": (gain_round, 19_000_003, 25),
     "xcheck": (xcheck, 15_000_000, 19),
 }
 
