@@ -136,7 +136,7 @@ print-runs:
 # a set. SET_MUTANT_RUNS gives a set's runs in order. ECO_MUTANT_FLAGS takes
 # --runs or --cases. The check must fail on the cases that tests/gen_cases.py
 # --without-windows writes, because they judge no sample.
-out_gain_MUTANT_RUNS := gain_order,dac_order,reset_both,reset_core,ingress_rules,reset_presetn,reset_apb,reset_pulse
+out_gain_MUTANT_RUNS := gain_order,gain_round,dac_order,reset_both,reset_core,ingress_rules,reset_presetn,reset_apb,reset_pulse
 
 # The Makefile sets PATCH_SETS after this file is read, so the sets are
 # taken in the recipe.
