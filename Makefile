@@ -125,14 +125,15 @@ $(BUILD)/%/final.sha: $(BUILD)/%/route.odb FORCE
 	$(call stamp,$@,$< $(call SDC_MODES,$*) $(call FLOW_FINAL,$*))
 
 # ---------------------------------------------------------------- view correction
-# The timing-model writer gives each clock-to-output arc the launching
-# register's midway clock latency, so the writer's views (views/raw) show
-# the outputs early for setup and late for hold by half that register's
-# clock spread. This stage puts the late latency into the setup arcs and the
-# early latency into the hold arcs, corner by corner, and leaves the clock
-# tree paths, to which the top's clock tree is balanced, as written. The
-# corrected views are those that the top's synthesis, layout and sign-off
-# read, and the hand-off delivers.
+# The timing-model writer builds each clock-to-output arc without the
+# constraints' timing derates, so the writer's views (views/raw) show the
+# outputs early for setup and late for hold by the derates' share of each
+# output's path, clock and data. This stage adds to each output's setup and
+# hold arcs the difference between its arrival with the derates and without
+# them, as the view session's table gives it, corner by corner, and leaves
+# the clock tree paths, to which the top's clock tree is balanced, as
+# written. The corrected views are those that the top's synthesis, layout
+# and sign-off read, and the hand-off delivers.
 VIEW_CORNERS := SS TT FF
 
 $(BUILD)/%/views/SS.lib: $(BUILD)/%/views/abstract.lef flow/common/correct_view.py

@@ -2,19 +2,21 @@
 # ============================================================================
 # correct_view.py : clock latency of a view's clock-to-output arcs
 # ============================================================================
-"""Puts the launching register's late and early clock latency into a view.
+"""Puts the constraints' timing derates into a view's clock-to-output arcs.
 
-The view writer builds each clock-to-output arc from the midway clock
-latency of the launching register, halfway between its early and late
-arrival, so the late arc is short and the early arc long by half that
-spread. The correction adds half the spread of the worst late path's
-register to the late arcs of the output, and takes half the spread of the
-worst early path's register off its early arcs (the groups that carry an
-sdf_cond, as the writer marks them). For a path from a hardened
-partition's output the launching "register" is the partition's clock pin,
-and the writer takes the partition view's own arcs; the top's constraints
-set those cells' derates to 1, since the partition view's arcs already hold
-its derates, so nothing more is added for them.
+The view writer builds each clock-to-output arc without the timing derates
+of the constraints, on the clock path to the launching register as on the
+data path from it, so the raw view gives an output early for setup and
+late for hold by the derates' share of that path. The view session's table
+(flow/common/launch_table.tcl) gives each output's arrival at the level's
+operating point with the derates and with none, for setup (max) and hold
+(min) and for each edge of the output. The correction adds the difference
+to the arcs of that output, side and edge: the late groups for max, the
+early ones (which carry an sdf_cond, as the writer marks them) for min,
+cell_rise for a rising output and cell_fall for a falling one. A path from
+a hardened partition's output takes the partition view's own arcs, whose
+derates the top's constraints set to 1, so its difference holds only the
+derates of the top's own clock tree and cells.
 
 With --clock-arrival, the clock tree paths of each clock pin are moved so
 that at zero slew they give the mean early and late arrival at the level's
@@ -33,14 +35,17 @@ import sys
 
 
 def read_launch(path):
-    """{(port, side): correction in ps} from the view session's launch table."""
+    """{(port, side, edge): derated minus underated arrival in ps} from the view session's table."""
     found = {}
     lines = open(path).read().splitlines()
-    if not lines or lines[0].split("\t")[:2] != ["port", "side"]:
-        sys.exit(f"{path}: not a launch table")
+    if not lines or lines[0].split("\t") != ["port", "side", "edge", "start", "derated_ps", "plain_ps"]:
+        sys.exit(f"{path}: not a table of derated and underated output arrivals")
     for line in lines[1:]:
-        port, side, start, register, master, early, late, slew = line.split("\t")
-        found[(port, side)] = (float(late) - float(early)) / 2
+        words = line.split("\t")
+        if len(words) != 6 or words[1] not in ("max", "min") or words[2] not in ("rise", "fall"):
+            sys.exit(f"{path}: cannot read {line!r}")
+        port, side, edge, start, derated, plain = words
+        found[(port, side, edge)] = float(derated) - float(plain)
     return found
 
 
@@ -105,14 +110,16 @@ def main():
             group["early"] = True
         elif group is not None and re.match(r"cell_(rise|fall)\(", stripped):
             side = "min" if group["early"] else "max"
+            edge = re.match(r"cell_(rise|fall)\(", stripped).group(1)
             kind = (group["type"] or "").replace("_clock_tree_path", "")
             if (pin, kind) in trees:
                 shift = trees[(pin, kind)]
                 corrected.add((pin, kind))
-            elif group["type"] in ("rising_edge", "falling_edge") and (pin, side) in launch:
-                amount = launch[(pin, side)]
-                shift = amount if side == "max" else -amount
-                corrected.add((pin, side))
+            elif group["type"] in ("rising_edge", "falling_edge"):
+                if (pin, side, edge) not in launch:
+                    sys.exit(f"{args.launch}: no {side} {edge} arrival for the arc of {pin}")
+                shift = launch[(pin, side, edge)]
+                corrected.add((pin, side, edge))
             else:
                 shift = None
         elif re.match(r"(rise|fall)_transition\(", stripped):
@@ -131,7 +138,7 @@ def main():
     out.insert(1, f"/* Generated: {what} corrected by flow/common/correct_view.py. */")
     with open(args.output, "w") as handle:
         handle.write("\n".join(out) + "\n")
-    print(f"{args.output}: {len(corrected) - len(trees)} clock-to-output arc groups and "
+    print(f"{args.output}: {len(corrected) - len(trees)} clock-to-output arc tables and "
           f"{len(trees)} clock tree paths corrected")
     return 0
 

@@ -31,9 +31,10 @@ write_timing_model -library_name ${DESIGN}_$CORNER $out/${DESIGN}_$CORNER.lib
 
 write_sdc $out/effective_$CORNER.sdc
 
-# ---------------------------------------------------------------- output launch
-# The launching register of each output, with which the hand-off corrects
-# the view's clock-to-output arcs (flow/common/launch_table.tcl).
+# ---------------------------------------------------------------- output arrivals
+# Each output's arrival with the constraints' derates and without them, with
+# which the hand-off puts the derates into the view's clock-to-output arcs
+# (flow/common/launch_table.tcl, flow/common/correct_view.py).
 source [file join [file dirname [info script]] ../../flow/common/launch_table.tcl]
 write_launch_table $out/launch_$CORNER.tsv
 
