@@ -41,19 +41,19 @@ downlink_synth,bench_busy_to_ns,8096
 downlink_synth,bench_dac_cycles_per_sample,4
 downlink_synth,bench_start_latency_cycles,75
 downlink_synth,bench_start_latency_spread_cycles,0
-downlink_synth,cell_area_um2,7635.84
+downlink_synth,cell_area_um2,7591.46
 downlink_synth,core_area_um2,171531
 downlink_synth,die_area_um2,175356
 downlink_synth,excepted_endpoints,1281
 downlink_synth,exceptions,17
-downlink_synth,hold_slack_ns,0.008396
+downlink_synth,hold_slack_ns,0.008992
 downlink_synth,max_delays_ns,10.714
 downlink_synth,period_ns,0.714
-downlink_synth,power_mw,1003.99
-downlink_synth,setup_slack_ns,0.03045
-downlink_synth,synth_cells,33921
+downlink_synth,power_mw,1003.81
+downlink_synth,setup_slack_ns,0.017009
+downlink_synth,synth_cells,34077
 downlink_synth,timed_endpoints,45174
-downlink_synth,wire_length_um,458186
+downlink_synth,wire_length_um,468654
 downlink_synth_compact,bench_active_streams,768
 downlink_synth_compact,bench_busy_from_ns,2497.6
 downlink_synth_compact,bench_busy_to_ns,8096
