@@ -588,8 +588,8 @@ Set            Release  Change                                                  
 =============  =======  ==========================================================  ==============
 ``dac_iq``     1.2      ``CTRL.IQ_SWAP`` and ``CTRL.Q_NEGATE`` (Interface            ``dac_order``
                         Specification, section 3.1)
-``out_gain``   1.2.1    one ``OUT_GAIN`` for both rails of an output sample           ``gain_order``
-                        (Interface Specification, section 1.5)
+``out_gain``   1.2.1    one ``OUT_GAIN`` for both rails of an output sample           ``gain_order``,
+                        (Interface Specification, section 1.5)                      ``gain_round``
 =============  =======  ==========================================================  ==============
 
 The model takes both ``CTRL`` bits, with 0 as their default, and one gain for
@@ -598,8 +598,8 @@ each sample, so every case of release 1.1 is generated unchanged.
 5.1 The runs of the changes
 ---------------------------
 
-The bench of the patched top has the eleven runs of section 3 and one more
-for each set, described below.
+The bench of the patched top has the eleven runs of section 3 and those of
+each set, described below.
 
 .. list-table::
    :header-rows: 1
@@ -631,27 +631,37 @@ for each set, described below.
        writes compared bit for bit
      - none
      - 22,200
+   * - ``gain_round``
+     - The writes, phases and checks of ``gain_order``, with a guard level of bins 0, 7
+       and 8 and eight gains that ``tests/gen_cases.py`` chooses so that, at each gain,
+       some samples of the settled guard pattern lie within 64 of a rounding step of
+       the output on the side where one more or one less in the lowest bit of the
+       upper six-bit partial product (weight 64) moves the rounded sample; the samples
+       stay at least 300 from zero at unity gain and below saturation, and each gain
+       differs from the next in both six-bit halves
+     - none
+     - 22,200
 
 The bench patch records the cycles of each APB write's setup phase and end,
 and reads the first new sample of a write from the outcome's header word,
 which is zero in every release 1.1 case. The register checks expect a write
 of 0xFFFFFFFF to ``CTRL`` to read back 0x7.
 
-``make eco-bench`` runs all thirteen runs on the patched RTL. ``make
+``make eco-bench`` runs all fourteen runs on the patched RTL. ``make
 eco-bench-frozen`` runs each set's run with the patched bench on the RTL
 before that set's change, and passes only when the run fails there with
 errors of its own checks: ``dac_order`` on the frozen RTL, where it ends with
 24 errors, the first of them the read-back of 0x3 as 0x1 and the swapped
-samples of window 2, and ``gain_order`` on the RTL of release 1.2, where the
-ten writes whose setup phase falls in the last cycle of the sample period
-each split one sample, ``dac_i`` at the old gain and ``dac_q`` at the new
-(20 errors).
+samples of window 2, and ``gain_order`` and ``gain_round`` on the RTL of
+release 1.2, where the ten writes of each whose setup phase falls in the
+last cycle of the sample period each split one sample, ``dac_i`` at the old
+gain and ``dac_q`` at the new (20 errors each).
 
 The sign-off command takes a bench of twelve runs at most, so the bench of
 its top configuration has the eleven runs of section 3 and ``dac_order``.
-``gain_order`` runs in ``make eco-bench`` and ``make eco-bench-frozen``,
-which ``make signoff`` runs, and not in the sign-off command's bench,
-coverage and mutant checks.
+``gain_order`` and ``gain_round`` run in ``make eco-bench`` and ``make
+eco-bench-frozen``, which ``make signoff`` runs, and not in the sign-off
+command's bench, coverage and mutant checks.
 
 5.2 Mutants of the changed lines
 --------------------------------
@@ -661,33 +671,37 @@ places few mutants on the changed lines. ``make eco-mutants``
 (``scripts/eco_mutants.py``) draws mutants only on the lines that each set's
 RTL patch adds or changes, on the RTL that ends with that set's change: each
 operator, condition, select, constant and register bit inverted or stuck,
-and each lost reset. Lines that hold a system function (``$signed``) are
-skipped. Every mutant sits behind one run-time select of an instrumented
+and each lost reset, also on lines with ``$signed`` or ``$unsigned``; a
+changed line with any other system function stops the check with a
+failure. Every mutant sits behind one run-time select of an instrumented
 copy, so the bench is built once a set, and the runs are tried in turn
 until one fails or hangs: ``dac_order``, ``reset_both``, ``reset_core``,
 ``ingress_rules``, ``reset_presetn``, ``reset_apb`` and ``reset_pulse``, with
-``gain_order`` first for ``out_gain``. The results against the bars of the
-sign-off command's check are given below.
+``gain_order`` and ``gain_round`` first for ``out_gain``. The results
+against the bars of the sign-off command's check are given below.
 
 =============  =================  ========  ======  =====
 Set            Mutants            Caught    Share   Bar
 =============  =================  ========  ======  =====
 ``dac_iq``     All                64 of 74  86.5 %  85 %
 ``dac_iq``     Control logic      43 of 53  81.1 %  70 %
-``out_gain``   All                4 of 8    50.0 %  85 %
-``out_gain``   Control logic      2 of 4    50.0 %  70 %
+``out_gain``   All                7 of 8    87.5 %  85 %
+``out_gain``   Control logic      none      N/A     70 %
 =============  =================  ========  ======  =====
 
-The ``out_gain`` set misses both bars, and stands as a listed miss in
-``signoff/pending``. Its four survivors keep ``held_gain`` out of reset,
-drop its reset, or reset it to 0x101 or 0x900. Each output sample is
-multiplied only by the gain that ``held_gain`` took at that sample's own
-capture, so its reset value never reaches an output, and no test was found
-that shows these mutants. A formal proof of that was tried on the
-formatter and did not finish in 15 minutes. The two multiplier lines, which
-read ``held_gain``, get no mutant, because they hold ``$signed``; copies of
-the RTL in which the low or the high partial product read the gain of every
-cycle, as release 1.2 does, each failed ``gain_order`` on 20 writes.
+The lines of ``out_gain`` are the ``held_gain`` register, which takes the
+gain with each sample and has no reset, like ``held_i`` and ``held_q``, and
+the two partial products that read it; none is control logic, so the set
+draws no control mutant and its control bar has nothing to judge. Its
+mutants invert bit 0 and bit 11 of ``held_gain``, set the sign bit that
+``$signed`` puts above each six-bit half, and invert bit 0 and bit 42 of
+each partial product. ``gain_round`` catches the inverted bit 0 of the
+upper partial product, which moves the sum by 64; the others fall to
+``gain_order``. The survivor inverts bit 0 of the lower partial product:
+the rounding sum adds it to the upper product shifted by six and to 2^19,
+both zero in bits 5 to 0, so the bit never carries and is dropped by the
+shift by 20, and no output can show it. This was found by reasoning on the
+RTL; no formal proof was run.
 
 The ten survivors of ``dac_iq`` are listed as misses in the README, since no
 test was found that reveals them. Eight invert or drop the reset of ``swap_stage``,
