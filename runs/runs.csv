@@ -68,8 +68,8 @@ ci_09,2026-12-27,both,CI 25 passed 1 failed (1417 s; function_beam_pair refused 
 ci_10,2026-12-27,both,CI 26 passed 0 failed (1414 s),,,,,,,67cac34
 ci_11,2026-12-27,both,CI 26 passed 0 failed (1496 s),,,,,,,9fcd3a5
 targets_02,2026-12-27,both,targets check PASS on the released floorplan (partition 62.75 % against max 63 %; top 89.35 % reported); FAIL with the compact bound on it (min 70 %); PASS on compact trial 3 (77.91 %),,,,,,,1804c3f
-compact_trials,2026-12-27,beam_pair,trials 1-9 to repair on global routes; 1-8 pass (no overflow, no failing endpoint), 9 does not place; trial 8 (90 %, die 162.432 x 106.380) taken,+0.48,0.0,+6.1,0,,17280,72121ce
-release12_rebuild_01,2026-12-27,both,make release12-layouts: 13 of 13 files of release 1.2 (partition DEF 5f068b64, release 1.1 top 2174c1b2, release 1.2 top edba37cd, netlists, GDS, views, abstract) equal to release_04,,,,,,,3c8bafe
+compact_trials,2026-12-27,beam_pair,"trials 1-9 to repair on global routes; 1-8 pass (no overflow, no failing endpoint), 9 does not place; trial 8 (90 %, die 162.432 x 106.380) taken",+0.48,0.0,+6.1,0,,17280,72121ce
+release12_rebuild_01,2026-12-27,both,"make release12-layouts: 13 of 13 files of release 1.2 (partition DEF 5f068b64, release 1.1 top 2174c1b2, release 1.2 top edba37cd, netlists, GDS, views, abstract) equal to release_04",,,,,,,3c8bafe
 compact_layout_01,2026-12-27,both,first compact layouts: partition sign-off slack and electrical PASS (setup +14.6 ps hold +5.2 ps); top routed 0 violations after the grid halo; flat func SS +5.5 ps,+5.5,0.0,+6.1,0,0,,3c8bafe
 ci_12,2026-12-27,both,CI 23 passed 2 failed (2249 s) beside the compact sign-off: floorplan utilization window and top clock-gate slew,,,,,,,26382e8
 release12_rebuild_02,2026-12-27,both,make release12-layouts after the shared trunk and fill procedures and the gate clock setting: 13 of 13 files equal to release_04,,,,,,,43329c6
