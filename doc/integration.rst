@@ -143,8 +143,8 @@ M8     horizontal  1.6         5.4         one pair a pitch  inside the block, j
                                                              via arrays
 =====  ==========  ==========  ==========  ================  ======================================
 
-The block draws 1,003.9 mW in the sustained workload at the typical corner
-(run ``release_05``), 979.8 mW of it in the six partitions (run
+The block draws 1,003.8 mW in the sustained workload at the typical corner
+(run ``release_06``), 979.8 mW of it in the six partitions (run
 ``release_02``, whose partition layout is unchanged), which is 1.43 A at
 0.70 V.
 
@@ -157,7 +157,7 @@ nominal supply and runs at the typical corner. The results are listed below.
 ==================  ================  ================  ================  ===================
 Level               Limit             Drop VDD          Drop VSS          Run
 ==================  ================  ================  ================  ===================
-Top                 2 % (14.0 mV)     1.141 %, 7.99 mV  1.148 %, 8.04 mV  ``release_05``
+Top                 2 % (14.0 mV)     1.141 %, 7.99 mV  1.148 %, 8.04 mV  ``release_06``
 Partition           1 % (7.0 mV)      0.511 %, 3.58 mV  0.550 %, 3.85 mV  ``release_02``
 Both levels, sum    3 % (21.0 mV)     1.65 %, 11.6 mV   1.70 %, 11.9 mV
 Left to the chip                      1.35 %, 9.4 mV    1.30 %, 9.1 mV
@@ -224,7 +224,7 @@ as synchronous inputs.
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Each chain starts with a
 band of the spine's flops and passes three partition chains of 3,150 or 3,151
 flops, east to west (Floorplan and Power Plan, section 2.9). The chains of
-the final layout of release 1.2.1 are listed below (run ``release_05``).
+the final layout of release 1.2.1 are listed below (run ``release_06``).
 Every flop inverts, so the data shifted out is the data shifted in, inverted
 when the chain length is odd.
 
@@ -243,12 +243,12 @@ Chain  Length   Top flops  Partition chains, in order           Out
 
 The chains hold 86,235 flops in all, so one load takes 10,780 shift cycles
 (107.8 us at 100 MHz). The 121 flops of the ``pclk`` domain form one segment
-of chain 5 (positions 28 to 148 of the layout's chain report), between two lock-up latches
+of chain 5 (positions 26 to 146 of the layout's chain report), between two lock-up latches
 (``DLLx1_ASAP7_75t_R``, transparent while their clock is low):
 ``scan_lockup_pclk_in`` on ``clk`` ahead of it and ``scan_lockup_pclk_out``
 on ``pclk`` after it. Both ``pclk`` and ``clk`` must therefore pulse in every
 shift cycle, and both scan ports of chain 5 stay on ``clk``. The simulated
-shift of run ``release_05`` passed 128 bits through every chain of both
+shift of run ``release_06`` passed 128 bits through every chain of both
 levels.
 
 9 Hand-off files
@@ -295,36 +295,35 @@ The items below were not checked, or rest on estimates.
 - The memories are black boxes in DRC and LVS, and their power is that of
   their Liberty views plus the specification's figure per macro.
 - Flat timing of both levels meets setup and hold in both modes at SS and
-  FF, by +17.2 ps of setup at the slow corner (run ``release_05``), on a
-  partition lane path; the top's own worst is +19.4 ps. It is the project's
+  FF, by +9.2 ps of setup at the slow corner (run ``release_06``), on a
+  path of the top's polyphase filter. It is the project's
   own check in the layout tool's timer, on that tool's extraction. It also
   adds a term for inputs that switch together on some adder carry arcs of
   the partitions that neither level's sign-off counts (run ``flat_02``).
 - The partition's timing views (``lib/beam_pair_*.lib``) are those that the
-  flow's view correction stage writes: the launching register's late clock
-  latency in the setup arcs of each output, its early latency in the hold
-  arcs. They agree with the partition's layout within 5 ps at every port at
-  SS, TT and FF (``make check-partition-views``, runs ``release_02`` and
-  ``release_05``). Their arcs hold the partition's 5 % derates, so a chip
+  flow's view correction stage writes. The layout tool's timing-model writer
+  builds each clock-to-output arc without the constraints' timing derates,
+  so the stage adds to each output's setup and hold arcs, edge by edge, the
+  difference between its arrival with the partition's 5 % derates and
+  without them. The views agree with the partition's layout within 5 ps at
+  every port at SS, TT and FF (``make check-partition-views``, run
+  ``release_06``). Their arcs hold the partition's 5 % derates, so a chip
   that times the block by level sets the derates of those cells to 1, as
   the block's constraints do (Timing Constraints, section 2). Across the
   partition pins the top's slack through the views agrees with flat timing
-  within 5 ps in both modes (``make check-boundary-paths``, runs
-  ``release_02`` and ``release_05``). The views are written in the
-  functional mode only; the shift mode reads them at the scan ports.
-  At release 1.0 the views carried the midway latency and were derated a
-  second time at the top (runs ``views_01``, ``views_02``).
+  within 5 ps in both modes (``make check-boundary-paths``, run
+  ``release_06``). The views are written in the functional mode only; the
+  shift mode reads them at the scan ports.
 - The block's constraints source the sign-off command's helper for the mean
   clock arrival. A chip flow without it reads the boundary constraints of
   ``sdc/`` instead, which give the same budgets as plain delays.
-- The hand-off folder of release 1.2.1 was built and its top views checked
-  (``make check-handoff``) on the release layouts and the parasitics of the
-  release sign-off runs (run ``release_05``): VIEWS FAIL, 1 of 670 ports
-  beyond tolerance at SS and none at FF. The view gives ``s_axis_tready``'s
-  output arrival 5.19 ps early for setup and 4.17 ps late for hold, both on
-  the optimistic side, so a chip that times the block by its views should
-  keep 5.2 ps of margin on that port at SS until the view is mended. TT and
-  the shift mode of the top's views were not compared.
+- The top's timing views (``lib/downlink_synth_*.lib``) are corrected in
+  the same way, and their clock tree paths give the mean arrival at the
+  top's own registers. ``make check-handoff`` times them in a one-instance
+  wrapper against the top's final layout and sign-off parasitics at SS and
+  FF (run ``release_06``): VIEWS PASS, 0 of 670 ports beyond tolerance,
+  every output within 0.69 ps at SS and 0.40 ps at FF. TT and the shift
+  mode of the top's views were not compared.
 - The reserved-track report checks that no block shape overlaps a reserved
   track. The spacing of a chip wire on that track to block metal on the
   neighbouring tracks rests on the M7 track pitch and was not checked with a
@@ -448,16 +447,19 @@ Release 1.2.1 is release 1.2 with one ``OUT_GAIN`` for both rails of every
 output sample, as Interface Specification, section 1.5, requires of a write
 while samples flow. Its registers, ports, port budgets and reset values are
 those of release 1.2, and software sees no other change. The top is laid
-out anew from the patched sources on the partition of release 1.1, which is
-unchanged (its hand-off files equal those of release 1.2).
+out anew from the patched sources on the partition of release 1.1, whose
+layout is unchanged (its DEF, netlist, GDS and abstract equal those of
+release 1.2); the partition's timing views carry the derate correction of
+section 10 in their clock-to-output arcs.
 
 The outline, the partitions' places and every pin are those of release 1.2.
 ``make check-pins`` compares the final DEF's 344 pins with release 1.2's,
 and the top's abstract that the hand-off writes from the final DEF is equal,
 byte for byte, to the one written from the release 1.2 top's DEF. The
 hand-off files that differ from release 1.2 are those of the top's new
-layout: its DEF, database, GDS, netlists, parasitics, timing views and
-boundary constraints, which a chip must read again.
+layout (its DEF, database, GDS, netlists, parasitics, timing views and
+boundary constraints) and the partition's timing views, which a chip must
+read again.
 
 The twelve ``held_gain`` flops are scan flops, and the top's chains are
 stitched anew by place: 86,235 flops on the eight chains, the longest
@@ -465,14 +467,14 @@ stitched anew by place: 86,235 flops on the eight chains, the longest
 6 shift the data out inverted and chains 2, 3 and 7 unchanged, which a
 chip's test program must take from this release's hand-off. The clock,
 power and drop figures of sections 2 and 5 change as follows (run
-``release_05``).
+``release_06``).
 
 =======================================  ====================  ====================
 Figure                                   Release 1.2           Release 1.2.1
 =======================================  ====================  ====================
-Clock insertion at SS, pin to any flop   422.1 ps              425.1 ps
-Top clock at the partition pins, SS      224.0 ps              230.6 ps
-Power with the partitions (TT)           1,004.0 mW            1,004.0 mW
+Clock insertion at SS, pin to any flop   422.1 ps              432.1 ps
+Top clock at the partition pins, SS      224.0 ps              228.1 ps
+Power with the partitions (TT)           1,004.0 mW            1,003.8 mW
 Static drop of the top, VDD and VSS      1.14 %, 1.15 %        1.14 %, 1.15 %
-Setup and hold, sign-off of the top      +8.3 ps, +9.5 ps      +30.5 ps, +8.4 ps
+Setup and hold, sign-off of the top      +8.3 ps, +9.5 ps      +17.0 ps, +9.0 ps
 =======================================  ====================  ====================

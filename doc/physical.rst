@@ -379,9 +379,10 @@ corner
 The tree builder aims its slew at register pins only. After it, a clock gate
 whose clock pin is slower than 60 ps at the slow corner gets a BUFx16f as
 its net's driver, or, where the driver is one already, a BUFx16f of its own
-at the gates' centre (``GATE_CLOCK_BUFFER``). In the release 1.2.1 top three
-IFFT row gates shared a 200 um leaf net with five tree buffers at 95 ps, and
-get one buffer; the clock-pin slew at the typical corner is then 54.0 ps.
+at the gates' centre (``GATE_CLOCK_BUFFER``). In the release 1.2.1 top the
+IFFT column gate's clock pin was at 61.8 ps, and its leaf driver becomes a
+BUFx16f; the clock-pin slew at the typical corner is then 57.1 ps (run
+``release_06``).
 
 2.11 Routing
 ------------
@@ -435,10 +436,10 @@ Hold WNS, final        +28.7       +8.6        +28.7       +8.6
 =====================  ==========  ==========  ==========  ==========
 
 The table is of an earlier build of the top. The final stage of the release
-1.2.1 top (run ``release_05``) reports setup of +19.4, +164.8, +158.8 and
-+440.2 ps and hold of +27.3, +10.3, +27.3 and +10.3 ps in the same four
-scenes, on the layout tool's extraction; its sign-off gives +30.5 ps setup
-and +8.4 ps hold. The release 1.1 top (run ``release_02``) read +1.6 ps of
+1.2.1 top (run ``release_06``) reports setup of +9.2, +165.2, +139.2 and
++425.8 ps and hold of +27.8, +8.6, +27.8 and +8.6 ps in the same four
+scenes, on the layout tool's extraction; its sign-off gives +17.0 ps setup
+and +9.0 ps hold. The release 1.1 top (run ``release_02``) read +1.6 ps of
 setup at func slow, and +8.5 ps at sign-off.
 
 Before the chains were stitched, the twelve partition ``scan_in`` pins fed

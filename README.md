@@ -9,7 +9,7 @@ collects the twelve beam channels, runs a 16-point IFFT and a 2x-oversampled
 polyphase synthesis filter, and holds the APB registers and the distribution
 of the time base and ingress. The design is SystemVerilog on the ASAP7 kit.
 
-![Routed top level of release 1.2.1: six partitions around the spine](doc/images/downlink_synth_final.png)
+![Routed top level of release 1.2.1 (release_06): six partitions around the spine](doc/images/downlink_synth_final.png)
 
 ## Releases
 
@@ -20,15 +20,16 @@ named by commit.
 
 | Release | Commit | Run behind its figures | Verdict | Top laid out from this tree's sources |
 |---|---|---|---|---|
-| 1.2.1 | `2e044c8` | `release_05`: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `2e044c8`, then `make handoff` and `make check-handoff` | SIGNOFF PASS at the release bars for the partition (29 checks) and the top (30); every own check passed but the mutants of the mend; the hand-off views missed on one port (listed) | yes |
+| 1.2.1 | `6dd47b5` | `release_06`: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `6dd47b5`, then `make handoff` and `make check-handoff` | SIGNOFF PASS at the release bars for the partition (29 checks) and the top (30); every own check of `make signoff` passed; the hand-off views passed | yes |
 | 1.3 (open) | not released | `compact_01`: the compact levels' sign-off with `--record` at `43329c6` (the recipe of `make signoff-compact`) in the main build folder, daily bars | SIGNOFF PASS for both compact levels; four own checks miss, listed in `signoff/pending`; no release run | no: `compact_01` laid out release 1.2's sources |
 | 1.2 | `4cb18c3` | `release_04`: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `4cb18c3`, which signs off release 1.1 again and then the release 1.2 top, then `make handoff-eco` and `make check-handoff-eco` | SIGNOFF PASS at the release bars for the partition, the release 1.1 top and the release 1.2 top; every own check passed | no: an ECO of the release 1.1 top, built at `89afb77` |
 | 1.1 | `de89007` | `release_02`: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `0ace1d0`, then the hand-off and its checks | SIGNOFF PASS at both levels at the release bars; every own check passed | no: the frozen RTL, built at `89afb77` |
 | 1.0 | `907f30a` | `release_01`: the same from a clean checkout of `1f36a51` | SIGNOFF PASS at both levels; the partition views check failed (178 of 596), listed | no |
 
 The partition of releases 1.0 to 1.2.1 is one layout: its final DEF, netlist,
-GDS, views and abstract in `release_05` are equal, byte for byte, to those of
-`release_04` (`runs/release_04.digest`).
+GDS and abstract in `release_06` are equal, byte for byte, to those of
+`release_04`. Its timing views differ, since release 1.2.1 corrects their
+clock-to-output arcs by the derates (section Release 1.2.1).
 
 Which command builds which release:
 
@@ -55,13 +56,24 @@ Release 1.2.1 is release 1.2 with one gain for both rails of every output
 sample. The formatter's one multiplier multiplies the in-phase value in one
 cycle and the quadrature value in the next, and an `OUT_GAIN` write that
 reached it between the two gave one sample two gains. `eco/out_gain/rtl.patch`
-takes the gain into a register with the sample, and the bench run
-`gain_order` writes `OUT_GAIN` 40 times while both rails carry signal, its
-writes landing in every cycle of the sample period (Verification Plan,
-section 5). No other setting is read in more than one cycle of one output
-sample or, ahead of the IFFT, of one frame: `OUT_ENABLE`, `IQ_SWAP` and
-`Q_NEGATE` act in the one cycle of the output register, and `GUARD_LEVEL`
-and `GUARD_MASK` in the one cycle that captures a frame's bins.
+takes the gain into a register, `held_gain`, with the sample; like the
+sample registers beside it, it has no reset, since no output takes a
+product made before the first capture after reset. The bench runs
+`gain_order` and `gain_round` write `OUT_GAIN` 40 times each while both
+rails carry signal, their writes landing in every cycle of the sample
+period, `gain_round` with gains that put samples next to a rounding step of
+the output (Verification Plan, section 5). No other setting is read in more
+than one cycle of one output sample or, ahead of the IFFT, of one frame:
+`OUT_ENABLE`, `IQ_SWAP` and `Q_NEGATE` act in the one cycle of the output
+register, and `GUARD_LEVEL` and `GUARD_MASK` in the one cycle that captures
+a frame's bins.
+
+The timing views of both levels give each output's clock-to-output arcs
+with the constraints' 5 % derates: the layout tool's timing-model writer
+leaves the derates out of those arcs, on the clock path and the data path
+alike, and the view correction stage adds, for each output, side and edge,
+the difference between its arrival with the derates and without them
+(Integration Notes, section 10).
 
 Which sources build which part:
 
@@ -78,54 +90,56 @@ section 2.3), so the outline, the pins and the partitions' places are those
 of releases 1.1 and 1.2; without the table the pin placer had moved 335 of
 344 pins.
 
-Release 1.2.1 is signed off at `2e044c8` by its release run `release_05`, from a
-clean checkout with an empty build folder: SIGNOFF PASS for the partition (29 checks) and the top (30 checks) at the release bars; every own check passed but the mutants of the mend, and the hand-off's top views missed on one port, both listed in `signoff/pending`. The figures
-below are those of `release_05`, beside release 1.2's from `release_04`.
+Release 1.2.1 is signed off at `6dd47b5` by its release run `release_06`,
+from a clean checkout with an empty build folder: SIGNOFF PASS for the
+partition (29 checks) and the top (30 checks) at the release bars, and
+every own check of `make signoff` passed; `make handoff` and `make
+check-handoff` then passed in the same clone. The figures below are those
+of `release_06`, beside release 1.2's from `release_04`.
 
-| Figure | Release 1.2 (`release_04`) | Release 1.2.1 (`release_05`) |
+| Figure | Release 1.2 (`release_04`) | Release 1.2.1 (`release_06`) |
 |---|---|---|
-| Sign-off of the top at the release bars | SIGNOFF PASS, 31 checks (an ECO of the release 1.1 top) | SIGNOFF PASS at the release bars, 30 checks |
-| Setup, func SS, sign-off: partition, top | +21.5 ps, +8.3 ps | +21.5 ps, +30.5 ps |
-| Hold, func FF, sign-off: partition, top | +7.8 ps, +9.5 ps | +7.8 ps, +8.4 ps |
-| Flat timing, func SS setup (own check, layout tool's extraction) | +1.7 ps, IFFT column path | +17.2 ps, a partition lane path (the top alone +19.4 ps, the IFFT +20.7 ps) |
-| Top slack through the views against flat timing | within 4.21 ps, 176 paths | within 3.59 ps, 176 paths |
-| Clock insertion at SS; top clock at the partition pins | 422.1 ps; 224.0 ps | 425.1 ps; 230.6 ps |
+| Sign-off of the top at the release bars | SIGNOFF PASS, 31 checks (an ECO of the release 1.1 top) | SIGNOFF PASS, 30 checks |
+| Setup, func SS, sign-off: partition, top | +21.5 ps, +8.3 ps | +21.5 ps, +17.0 ps |
+| Hold, func FF, sign-off: partition, top | +7.8 ps, +9.5 ps | +7.8 ps, +9.0 ps |
+| Flat timing, func SS setup (own check, layout tool's extraction) | +1.7 ps, IFFT column path | +9.2 ps, a filter path (`u_filter`) |
+| Top slack through the views against flat timing | within 4.21 ps, 176 paths | within 4.15 ps, 176 paths |
+| Views against the layout: partition, top | 0 of 596, 0 of 670 | 0 of 596, 0 of 670 |
+| Clock insertion at SS; top clock at the partition pins | 422.1 ps; 224.0 ps | 432.1 ps; 228.1 ps |
 | Scan chains | 8 at the top, 86,223 flops | 8, 86,235 (the 12 `held_gain` flops added) |
-| Cell area of the top; wire length | 7,648.4 um2; 452,976 um | 7,635.8 um2; 458,186 um |
-| Power with the partitions; static IR drop of the top | 1,004.0 mW; 1.15 % | 1,004.0 mW; 1.15 % |
-| SLVT share of the block | 12.6 % | 12.8 % |
+| Cell area of the top; wire length | 7,648.4 um2; 452,976 um | 7,591.5 um2; 468,654 um |
+| Power with the partitions; static IR drop of the top | 1,004.0 mW; 1.15 % | 1,003.8 mW; 1.15 % |
+| SLVT share of the block | 12.6 % | 13.1 % |
 | Pins, outline, partition places | those of release 1.1 | equal to release 1.2's (`make check-pins`, 344 of 344) |
 
-What is not signed off in release 1.2.1, or is a listed miss:
+What release 1.2.1 leaves as listed weaknesses (none is a miss of a check):
 
-- The hand-off's top views (`make check-handoff`) miss on one port of 670
-  at SS: the view gives `s_axis_tready`'s output arrival 5.19 ps early for
-  setup (4.17 ps late for hold, within the 5 ps tolerance), both on the
-  optimistic side for a chip; FF passes. The cause is not found yet; it is
-  listed in `signoff/pending` and is the next work.
-- The mutants of the output gain mend (`make eco-mutants-out_gain`): 4 of 8
-  caught (50 %, bars 85 % and 70 %), listed in `signoff/pending`. The four
-  survivors keep `held_gain` out of reset, drop its reset or change its
-  reset value, and no test was found that shows them, since every output
-  sample is multiplied by the gain that `held_gain` took at that sample's
-  own capture (a formal proof was tried and did not finish in 15 minutes).
-  The two multiplier lines that read `held_gain` get no mutant, because
-  `scripts/eco_mutants.py` skips lines that hold a system function;
-  scratch copies with either partial product on the gain of every cycle
-  each failed `gain_order` on 20 writes. `make signoff` therefore exits
-  with an error after both sign-offs pass.
+- One mutant of the output gain mend survives (`make eco-mutants-out_gain`,
+  7 of 8 caught against 85 %): it inverts bit 0 of the lower partial
+  product, which the rounding sum drops without a carry, so no output can
+  show it; this rests on reasoning, not on a proof. The set's lines hold no
+  control logic, so its control bar has nothing to judge.
 - The sign-off command takes a bench of twelve runs at most, so its bench
   of the top holds the eleven runs of release 1.1 and `dac_order`;
-  `gain_order` runs in `make eco-bench` and `make eco-bench-frozen`, and
-  the sign-off's coverage and mutant figures do not include it.
-- `gain_order` places each write's setup phase from the bench's own `pclk`
-  offset and period; a change of the bench clock moves the spread (the run
-  prints the phases it measured). Writes of `GUARD_LEVEL` and `GUARD_MASK`
-  while samples flow are not tested.
+  `gain_order` and `gain_round` run in `make eco-bench` and `make
+  eco-bench-frozen`, and the sign-off's coverage and mutant figures do not
+  include them.
+- `gain_order` and `gain_round` place each write's setup phase from the
+  bench's own `pclk` offset and period; a change of the bench clock moves
+  the spread (the runs print the phases they measured). Writes of
+  `GUARD_LEVEL` and `GUARD_MASK` while samples flow are not tested.
+- The top's clock-pin slew at the typical corner is 57.1 ps against the
+  limit of 60 ps (`make check-clock-levels`).
+- The partition's views pass their check with little room on the hold
+  arrivals of its outputs at SS: the nearest, `evt_underrun[2]`, is 4.96 ps
+  late in the view against 5 ps (4.33 ps with the earlier correction). The
+  views' clock tree paths stay as the writer gives them, without the
+  derates, since the top's clock tree is balanced to them; whether they
+  cause this residue was not examined.
 - Ten mutants of release 1.2's change (`dac_iq`) survive, as in release
   1.2 (section Release 1.2), and the items of release 1.1 below hold:
   sampled DRC, typical-only SRAM views, the sign-off's `rtl` check not a
-  full proof for 361 of 33,497 compare points at the top (the DAC's gain
+  full proof for 366 of 33,497 compare points at the top (the DAC's gain
   products among them; the project's own proof is full), the surviving
   mutants 15, 106 and 108 at the top and 6 and 103 in the partition, and
   no shift-mode view of the partition.
@@ -139,10 +153,11 @@ two of these blocks. Both levels are laid out anew in `build/compact`
 (`OUTLINE=compact`), the partition at 90 % utilization by the floorplan's
 measure and the top about 2:1 with 2.16 um channels without rows (Physical
 Description, section 14). `make signoff-compact` builds it, and its top
-takes the same patched sources as release 1.2.1; its one whole sign-off,
-`compact_01` at `43329c6` (daily bars, in the main build folder), laid out
-the sources of release 1.2, before the output gain mend, and its top has
-not been laid out with the mend. That run gave SIGNOFF PASS for both compact
+takes the same patched sources and view correction as release 1.2.1; its
+one whole sign-off, `compact_01` at `43329c6` (daily bars, in the main build
+folder), laid out the sources of release 1.2, before the output gain mend
+and the views' derate correction, and its levels have not been laid out
+with either. That run gave SIGNOFF PASS for both compact
 levels, and the project's own checks passed but for those listed in
 `signoff/pending`:
 
@@ -377,9 +392,18 @@ What is not signed off, or is a listed miss:
 The figures of this README come from these runs, each with a record in
 `runs/`:
 
-- `release_05`: `make signoff SIGNOFF_FLAGS=--release` from a clean
-  checkout of `2e044c8`, both levels of release 1.2.1, then `make handoff` and
-  `make check-handoff` in the same clone
+- `release_06`: `make signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout of `6dd47b5`, both levels of release 1.2.1, then `make handoff`
+  and `make check-handoff` in the same clone
+- `mend_03`: the view miss's cause and the views' derate correction, the
+  output gain mend's mutants, and the top laid out again and signed off
+  with `--record`, with every check of `make signoff`, in the main build
+  folder, at `16d5d09`
+- `ci_19`: `.ci/run` on a fresh clone of `6dd47b5`, with an empty `HOME`,
+  beside `release_06`
+- `release_05`: the same release run at `2e044c8`, before the mend of the
+  view correction and of `held_gain`'s reset; `make signoff` exited 2 on
+  the mutants of the mend, and `make check-handoff` failed one port
 - `mend_02`: the top laid out again with its clock gates' own buffer and
   signed off with `--record`, with the top's checks, in the main build
   folder, at `cea4b48`
@@ -445,7 +469,7 @@ The figures of this README come from these runs, each with a record in
 
 The pictures in `doc/images/` are drawn by `flow/common/picture.tcl`:
 `downlink_synth_final.png` is the release 1.2.1 top as `make final` wrote it
-in `release_05`, `beam_pair_final.png` and `beam_pair_place.png` the
+in `release_06`, `beam_pair_final.png` and `beam_pair_place.png` the
 partition of `release_02` (equal to every later release's), and
 `downlink_synth_place.png` the placement density of the release 1.1 top of
 `release_02`, 480 pixels wide.
@@ -454,7 +478,7 @@ partition of `release_02` (equal to every later release's), and
 
 The targets of the specification, with the figures of release 1.2.1 and the
 run that gave each. The partition is the one layout of releases 1.0 to
-1.2.1, so its figures are those of every run since `release_02`.
+1.2.1, so its layout figures are those of every run since `release_02`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -462,46 +486,46 @@ run that gave each. The partition is the one layout of releases 1.0 to
 | Active streams in the workload | 768 | 768 | bench `workload` | met |
 | Start latency L | at most 192 cycles | 75 cycles | bench `latency` | met |
 | Latency spread over slots | 0 | 0 | bench `latency` | met |
-| Testbench runs | all pass | 13 of 13 on the patched top (`make eco-bench`), 12 in the sign-off bench | `release_05` | met |
-| Coverage of lines and branches | 90% | partition 98.8% / 96.7%, top 99.3% / 97.8% (the sign-off bench's twelve runs) | `release_05` | met |
-| Mutants caught | 85% overall, 70% control | partition 29/30, 19/20; top 29/30, 18/20 | `release_05` | met, survivors listed |
-| Mutants of the patch sets' lines | 85% overall, 70% control | `dac_iq` 64/74, 43/53; `out_gain` 4/8, 2/4 | `release_05` | `out_gain` missed, listed |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks | `release_05` | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks | `release_05` | met |
-| Setup slack, every mode and corner | >= 0 | partition +21.5 ps, top +30.5 ps | `release_05` | met |
-| Hold slack, every mode and corner | >= 0 | partition +7.8 ps, top +8.4 ps | `release_05` | met |
-| Flat timing across the hierarchy | >= 0 | func SS +17.2 ps, func FF hold +7.8 ps; shift met | `release_05` | met |
-| Top slack through the partition views against flat timing | within 5 ps, 20 worst paths each way, func and shift | within 3.59 ps, 176 paths | `release_05` | met |
-| Partition views against the layout | every port within 5 ps, SS, TT, FF | VIEWS PASS, 0 of 596 | `release_05` | met |
-| Top views against the layout | every port within 5 ps (APB 25 ps) | 1 of 670 ports beyond tolerance at SS (`s_axis_tready`, 5.19 ps), 0 at FF | `release_05` | missed, listed |
-| Static IR drop | 1% partition, 2% top | 0.55% partition, 1.15% top | `release_05` | met |
-| DRC, LVS | no marker | clean at both levels (DRC on 360 of 1,800 top and 50 of 247 partition windows) | `release_05` | met |
-| Die area | 24,500 um2 partition, 176,000 um2 top | 24,420 um2, 175,356 um2 | `release_05` | met |
-| Clock insertion, pin to any flop | at most 650 ps | 425.1 ps (SS) | `release_05` | met |
-| Top clock to partition pins | at most 250 ps | 230.6 ps (SS) | `release_05` | met |
-| Partition clock tree | at most 350 ps | 194.7 ps (SS) | `release_05` | met |
-| Clock trunk layers | M5/M6 partition, M6/M7 top | 0 shapes off the trunk layers at both levels | `release_05` | met |
-| Reserved M7 tracks | no shape on one | 0 of 2,326 tracks | `release_05` | met |
-| Cell padding | one site beside cells of five or more signal pins | no padded cell closer than its padding | `release_05` | met |
-| SLVT share, all cells | at most 28% | 12.8 % | `release_05` | met |
-| Partition utilization, release 1.2.1 | starts at 63% | 62.75% by the floorplan's measure (cells after the scan swap, padding, taps, macros over the core) | `release_05` | met |
+| Testbench runs | all pass | 14 of 14 on the patched top (`make eco-bench`), 12 in the sign-off bench | `release_06` | met |
+| Coverage of lines and branches | 90% | partition 98.8% / 96.7%, top 99.3% / 97.8% (the sign-off bench's twelve runs) | `release_06` | met |
+| Mutants caught | 85% overall, 70% control | partition 29/30, 19/20; top 29/30, 18/20 | `release_06` | met, survivors listed |
+| Mutants of the patch sets' lines | 85% overall, 70% control | `dac_iq` 64/74, 43/53; `out_gain` 7/8, no control mutant (N/A) | `release_06` | met, survivors listed |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks | `release_06` | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks | `release_06` | met |
+| Setup slack, every mode and corner | >= 0 | partition +21.5 ps, top +17.0 ps | `release_06` | met |
+| Hold slack, every mode and corner | >= 0 | partition +7.8 ps, top +9.0 ps | `release_06` | met |
+| Flat timing across the hierarchy | >= 0 | func SS +9.2 ps, func FF hold +7.8 ps; shift met | `release_06` | met |
+| Top slack through the partition views against flat timing | within 5 ps, 20 worst paths each way, func and shift | within 4.15 ps, 176 paths | `release_06` | met |
+| Partition views against the layout | every port within 5 ps, SS, TT, FF | VIEWS PASS, 0 of 596 | `release_06` | met |
+| Top views against the layout | every port within 5 ps (APB 25 ps) | VIEWS PASS, 0 of 670 at SS and FF | `release_06` | met |
+| Static IR drop | 1% partition, 2% top | 0.55% partition, 1.15% top | `release_06` | met |
+| DRC, LVS | no marker | clean at both levels (DRC on 360 of 1,800 top and 50 of 247 partition windows) | `release_06` | met |
+| Die area | 24,500 um2 partition, 176,000 um2 top | 24,420 um2, 175,356 um2 | `release_06` | met |
+| Clock insertion, pin to any flop | at most 650 ps | 432.1 ps (SS) | `release_06` | met |
+| Top clock to partition pins | at most 250 ps | 228.1 ps (SS) | `release_06` | met |
+| Partition clock tree | at most 350 ps | 194.8 ps (SS) | `release_06` | met |
+| Clock trunk layers | M5/M6 partition, M6/M7 top | 0 shapes off the trunk layers at both levels | `release_06` | met |
+| Reserved M7 tracks | no shape on one | 0 of 2,326 tracks | `release_06` | met |
+| Cell padding | one site beside cells of five or more signal pins | no padded cell closer than its padding | `release_06` | met |
+| SLVT share, all cells | at most 28% | 13.1 % | `release_06` | met |
+| Partition utilization, release 1.2.1 | starts at 63% | 62.75% by the floorplan's measure (cells after the scan swap, padding, taps, macros over the core) | `release_06` | met |
 | Partition utilization, release 1.3 | starts at 63% | 89.58% by the same measure | `compact_01`, `make check-utilization OUTLINE=compact` | missed, listed |
-| Scan shift through every chain | pattern out unchanged or inverted | 4 partition and 8 top chains, 86,235 flops | `release_05` | met |
-| Equivalence, final netlist to RTL | proved | proved at both levels | `release_05` | met |
-| CI | green, about 30 minutes | 28 passed, 2 listed misses, 0 failed, 24 minutes on an idle machine (25 minutes beside the release run in `ci_16`, on `2e044c8`) | `ci_18` at `1a92815` | met |
+| Scan shift through every chain | pattern out unchanged or inverted | 4 partition and 8 top chains, 86,235 flops | `release_06` | met |
+| Equivalence, final netlist to RTL | proved | proved at both levels | `release_06` | met |
+| CI | green, about 30 minutes | 29 passed, 1 listed miss (release 1.3's utilization), 0 failed, 33 minutes beside the release run | `ci_19` at `6dd47b5` | met |
 
 What is closed in release 1.2.1: the specification, the reference model,
 the RTL of both levels at full size with `LANES = 4` (768 streams, 90 SRAM
 macros) with the patch sets of the top, the testbench, full scan at both
 levels, both levels routed to GDS with the partition's GDS placed six times
-at the top, the sign-off of both levels at the release bars, the three
-layout rules (cell padding, reserved M7 tracks, clock trunk layers), flat
-timing, the equivalence of both final netlists to the RTL, the partition's
-timing views against its layout, the top's slack across the partition pins
-against flat timing, the top's pins against release 1.2's, and the hand-off
-folder. Open: the rows of `signoff/pending`, which are the output gain
-mend's mutants, the hand-off's top view of `s_axis_tready` (5.19 ps against
-5 ps at SS) and release 1.3's four misses.
+at the top, the sign-off of both levels at the release bars with every own
+check of `make signoff` passing, the three layout rules (cell padding,
+reserved M7 tracks, clock trunk layers), flat timing, the equivalence of
+both final netlists to the RTL, the mutants of both patch sets, the
+partition's and the top's timing views against their layouts, the top's
+slack across the partition pins against flat timing, the top's pins against
+release 1.2's, and the hand-off folder. Open: release 1.3's four misses,
+the rows of `signoff/pending`.
 
 ## Hand-off
 
@@ -572,7 +596,7 @@ the testbench on the frozen sources, `make eco-bench` on the patched ones,
 specification's 63 %, and `python3 -m pytest tests` runs the model tests.
 The tool behind each step is listed in Tools, section 2, in `tools/`. Each
 level's layout runs at a fixed thread count, set in the `Makefile`, because
-a layout repeats exactly only at the count that built it. On this machine (15 cores) the release's `make signoff` took 78 minutes from an empty build folder (`release_05`), and `make handoff` and `make check-handoff` 4 more.
+a layout repeats exactly only at the count that built it. On this machine (15 cores) the release's `make signoff` took 99 minutes from an empty build folder beside a CI run (`release_06`), and `make handoff` and `make check-handoff` 4 more.
 
 `make trial-route OUTLINE=compact BUILD=build/trials/N
 OUTLINE_TRIAL=FILE` lays a trial floorplan out to the repair on global
@@ -584,5 +608,7 @@ The project needs the installed `signoff` command, which is its sign-off:
 `signoff run signoff/beam_pair.toml` and `signoff run
 signoff/downlink_synth.toml` for release 1.2.1, `signoff run
 signoff/beam_pair_compact.toml` and `signoff run
-signoff/downlink_synth_compact.toml` for release 1.3. Only its verdict
-SIGNOFF PASS counts as signed off.
+signoff/downlink_synth_compact.toml` for release 1.3. A release is signed
+off when one `make signoff` run from a clean checkout gives SIGNOFF PASS at
+every level and every own check of that run passes; until then each miss
+stands in `signoff/pending` with its figure.
