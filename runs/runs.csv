@@ -88,3 +88,4 @@ ci_18,2026-12-28,both,CI 28 passed 2 listed 0 failed (1443 s) on an idle machine
 mend_03,2026-12-28,downlink_synth,views corrected by the derates' difference; held_gain without reset; gain_round; top laid out again and signed off with --record: SIGNOFF PASS but levels (no partition run yet in the folder) then power and levels PASS after the partition's run (29); check-handoff 0 of 670; out_gain mutants 7 of 8,+17.0,0.0,+9.0,0,0,175356,16d5d09
 ci_19,2026-12-28,both,CI 29 passed 1 listed 0 failed (1961 s) beside release_06,,,,,,,6dd47b5
 release_06,2026-12-28,both,make signoff --release from a clean checkout of 6dd47b5 (release 1.2.1): SIGNOFF PASS beam_pair (29) and downlink_synth (30) at the release bars; every own check passes (exit 0); check-handoff 0 of 670,+17.0,0.0,+9.0,0,0,175356,6dd47b5
+ci_20,2026-12-28,both,CI 29 passed 1 listed 0 failed (1656 s) on an idle machine,,,,,,,be9f540
