@@ -464,12 +464,12 @@ def dac_format(acc_i, acc_q, regs=None):
     return dac_i, dac_q
 
 
-def render(packets, n_first, n_last, regs=None, lanes=4, first_frame=None):
-    """DAC samples n_first to n_last (inclusive) as int64 arrays (I, Q).
+def accumulators(packets, n_first, n_last, regs=None, lanes=4, first_frame=None):
+    """Synthesis sums acc, before OUT_GAIN, of samples n_first to n_last (inclusive) as int64 arrays (I, Q).
 
-    Sample n = 8f + r leaves the DAC with dac_valid when the time base equals
-    4n + L. Frames before ``first_frame`` (default: all history that reaches
-    n_first) enter the filter as zero, as after a pipeline restart.
+    Frames before ``first_frame`` (default: all history that reaches n_first)
+    enter the filter as zero, as after a pipeline restart; samples before it
+    come out as zero.
     """
     count = n_last - n_first + 1
     frame_first = n_first // HOP - 7
@@ -484,13 +484,26 @@ def render(packets, n_first, n_last, regs=None, lanes=4, first_frame=None):
     bins_i, bins_q = collect(channel_i, channel_q, regs)
     v_i, v_q = ifft16(bins_i, bins_q, frames)
     acc_i, acc_q = synthesize(v_i, v_q)
-    dac_i, dac_q = dac_format(acc_i.reshape(-1), acc_q.reshape(-1), regs)
+    acc_i, acc_q = acc_i.reshape(-1), acc_q.reshape(-1)
 
     # samples before frame_first come out as zero when first_frame cuts the window
     offset = n_first - HOP * frame_first
-    dac_i = np.concatenate([np.zeros(max(-offset, 0), dtype=np.int64), dac_i[max(offset, 0) :]])
-    dac_q = np.concatenate([np.zeros(max(-offset, 0), dtype=np.int64), dac_q[max(offset, 0) :]])
-    return dac_i[:count], dac_q[:count]
+    acc_i = np.concatenate([np.zeros(max(-offset, 0), dtype=np.int64), acc_i[max(offset, 0) :]])
+    acc_q = np.concatenate([np.zeros(max(-offset, 0), dtype=np.int64), acc_q[max(offset, 0) :]])
+    return acc_i[:count], acc_q[:count]
+
+
+def render(packets, n_first, n_last, regs=None, lanes=4, first_frame=None):
+    """DAC samples n_first to n_last (inclusive) as int64 arrays (I, Q).
+
+    Sample n = 8f + r leaves the DAC with dac_valid when the time base equals
+    4n + L. Frames before ``first_frame`` (default: all history that reaches
+    n_first) enter the filter as zero, as after a pipeline restart. A zero sum
+    formats to a zero sample under every setting, so the samples that
+    ``accumulators`` gives as zero stay zero.
+    """
+    acc_i, acc_q = accumulators(packets, n_first, n_last, regs, lanes, first_frame)
+    return dac_format(acc_i, acc_q, regs)
 
 
 def direct_synthesis(bins_i, bins_q, frame_first, n_first, n_last):

@@ -1234,18 +1234,11 @@ def gain_writes(case, gains, guard_level, guard_mask):
 
 
 def guard_products(guard_level, guard_mask):
-    """Products before rounding, acc times OUT_GAIN / OUT_GAIN, of the 16 samples of the settled
-    guard-tone pattern on both rails (the pattern repeats every two frames)."""
+    """Synthesis sums before OUT_GAIN of the 16 samples of the settled guard-tone pattern on both rails
+    (the pattern repeats every two frames)."""
     regs = model.Registers.from_words(guard_level=guard_level, guard_mask=guard_mask)
-    first, last = 1000, 1015
-    frame_first, frame_last = first // model.HOP - 7, last // model.HOP
-    frames = np.arange(frame_first, frame_last + 1, dtype=np.int64)
-    channel_i, channel_q = model.beam_channels([], frame_first, frame_last)
-    bins_i, bins_q = model.collect(channel_i, channel_q, regs)
-    v_i, v_q = model.ifft16(bins_i, bins_q, frames)
-    acc_i, acc_q = model.synthesize(v_i, v_q)
-    offset = first - model.HOP * frame_first
-    return np.concatenate([acc_i.reshape(-1)[offset:offset + 16], acc_q.reshape(-1)[offset:offset + 16]])
+    acc_i, acc_q = model.accumulators([], 1000, 1015, regs)
+    return np.concatenate([acc_i, acc_q])
 
 
 def rounding_edge_gains(acc, gains):
