@@ -108,9 +108,9 @@ def main():
             group["type"] = stripped.split(":")[1].strip(" ;")
         elif group is not None and stripped.startswith("sdf_cond"):
             group["early"] = True
-        elif group is not None and re.match(r"cell_(rise|fall)\(", stripped):
+        elif group is not None and (table := re.match(r"cell_(rise|fall)\(", stripped)):
             side = "min" if group["early"] else "max"
-            edge = re.match(r"cell_(rise|fall)\(", stripped).group(1)
+            edge = table.group(1)
             kind = (group["type"] or "").replace("_clock_tree_path", "")
             if (pin, kind) in trees:
                 shift = trees[(pin, kind)]
