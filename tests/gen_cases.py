@@ -122,8 +122,9 @@ def hex_line(parts):
 class Case:
     """Stimulus, events and expected DAC windows of one run."""
 
-    def __init__(self, name, origin, seed):
+    def __init__(self, name, origin, seed, lanes=4):
         self.name = name
+        self.lanes = lanes
         self.origin = origin
         self.rng = np.random.default_rng(seed)
         self.beats = []
@@ -250,13 +251,13 @@ class Case:
         """Every DAC sample driven from first_time to last_time is compared at L."""
         n_first, n_last = self.sample_range(first_time, last_time)
         self._add_window(MODE_COMPARE, n_first, n_last - n_first + 1,
-                         [(0, model.render(packets, n_first, n_last, regs))])
+                         [(0, model.render(packets, n_first, n_last, regs, self.lanes))])
         self.end = max(self.end, last_time)
 
     def lag(self, packets, first_time, last_time):
         """Window whose delay is found by matching, within LAG_SPAN samples of L."""
         n_first, n_last = self.sample_range(first_time, last_time)
-        block = model.render(packets, n_first - LAG_SPAN, n_last + LAG_SPAN)
+        block = model.render(packets, n_first - LAG_SPAN, n_last + LAG_SPAN, lanes=self.lanes)
         self._add_window(MODE_LAG, n_first, n_last - n_first + 1, [(0, block)], len(packets), LAG_SPAN)
         self.end = max(self.end, last_time)
 
@@ -267,7 +268,7 @@ class Case:
         for outcome in itertools.product((True, False), repeat=len(undecided)):
             chosen = playing + [p for group, plays in zip(undecided, outcome) if plays for p in group]
             count = late + sum(len(group) for group, plays in zip(undecided, outcome) if not plays)
-            blocks.append((count, model.render(chosen, n_first, n_last)))
+            blocks.append((count, model.render(chosen, n_first, n_last, lanes=self.lanes)))
         self._add_window(MODE_HYPOTHESES, n_first, n_last - n_first + 1, blocks,
                          len(playing) + sum(len(group) for group in undecided) + late)
         self.end = max(self.end, last_time)
@@ -281,8 +282,8 @@ class Case:
         cycle in which the write completed.
         """
         n_first, n_last = self.sample_range(first_time, last_time)
-        old_i, old_q = model.render(packets, n_first, n_last, before)
-        new_i, new_q = model.render(packets, n_first, n_last, after)
+        old_i, old_q = model.render(packets, n_first, n_last, before, self.lanes)
+        new_i, new_q = model.render(packets, n_first, n_last, after, self.lanes)
         blocks = []
         marks = []
         for j in range(n_last - n_first + 1):
@@ -1294,6 +1295,108 @@ def gain_round(case):
 # ---------------------------------------------------------------- four-state run
 
 
+# ---------------------------------------------------------------- five lanes
+
+
+def lanes5(case):
+    """LANES = 5 (specification 4.7), for a bench built from a copy of the RTL with that package value.
+
+    Every lane of every partition plays, stream numbers 768 to 959 included. The 96 streams of the
+    three lanes of one beam play the same waveform at gain 63, whose sum passes the channel range
+    and saturates (4.8). One stream in each lane, and stream 959, play three packets back to back
+    through their single descriptor entry and symbol word, with each later descriptor and word
+    placed at the release time of 4.11. Stream numbers from 960 are dropped and counted.
+    """
+    lanes = case.lanes
+    if lanes != 5:
+        raise ValueError(f"{case.name}: the run needs five lanes, not {lanes}")
+
+    def number(partition, lane, slot):
+        return model.stream_number(partition, lane, slot, lanes)
+
+    ready = case.power_on_release + READY_BOUND
+    counts = dict.fromkeys(model.COUNTERS, 0)
+
+    chains = [number(lane % 6, lane, (9 * lane + 4) % 32) for lane in range(lanes)] + [number(5, lanes - 1, 31)]
+    saturated = [number(3, lane, slot) for lane in range((lanes + 1) // 2) for slot in range(32)]
+    taken = set(chains) | set(saturated)
+    mapped = [number(p, lane, (7 * p + 5 * lane + 3) % 32) for p in range(6) for lane in range(lanes)]
+    mapped = [s for s in mapped if s not in taken]
+
+    # A partition takes a beat every second cycle at most, so the beats of the 96 streams, which
+    # share partition 3, are sent three cycles apart; the others go out at one a cycle. The beats of
+    # the chains' first packets then leave when planned, and the refills behind them wait for none.
+    bad_beats = ((960, model.KIND_SYMBOL), (1023, model.KIND_FIRST_HALF))
+    spacing = 3
+    sends = len(bad_beats) + 3 * (len(mapped) + spacing * len(saturated) + len(chains))
+    start_base = frame_start(ready + 4 + sends + MIN_LEAD + 64)
+    played = []
+
+    when = ready + 4
+    for dest, kind in bad_beats:
+        when = case.send(when, dest, kind, int(case.rng.integers(0, 1 << 62))) + 1
+        counts["CNT_BAD_BEAT"] += 1
+
+    for index, s in enumerate(mapped):
+        packet = case.packet(s, start_base + (61 * index) % 320)
+        when = case.send_packet(packet, when)
+        played.append(packet)
+
+    # one waveform on the 96 streams of beam 6: symbol value, frequencies, start and gain alike
+    saturation_start = start_base + 96 - 5
+    group = []
+    for s in saturated:
+        packet = model.Packet(stream=s, start=saturation_start, fcentre=0, fdoppler=0, ramp=0, gain=63,
+                              symbols=[7], tag=case.tag(s))
+        first, second = model.encode_descriptor(packet)
+        when = case.send(when, s, model.KIND_FIRST_HALF, first) + spacing
+        when = case.send(when, s, model.KIND_SECOND_HALF, second, deadline=packet.start - MIN_LEAD) + spacing
+        for word in model.encode_symbol_words(packet):
+            when = case.send(when, s, model.KIND_SYMBOL, word) + spacing
+        group.append(packet)
+    played += group
+    beam = model.stream_beam(saturated[0], lanes)
+    total_i, total_q = model.beam_sums(group, group[0].start_frame, group[0].last_frame, lanes)
+    raw = (np.concatenate([total_i[:, beam], total_q[:, beam]]) + 8) >> 4
+    if not (raw > 131071).any() or not (raw < -131072).any():
+        raise ValueError(f"{case.name}: the sum of beam {beam} does not saturate both ways")
+
+    # packet A of each chain, then B and C from the release times of the entry and the word
+    firsts = []
+    for index, s in enumerate(chains):
+        packet_a = case.packet(s, start_base + 160 + 16 * index - index % 3, gain=int(case.rng.integers(20, 50)))
+        a_second = case.send_descriptor(packet_a, when)
+        when = case.send_words(packet_a, a_second + 1)
+        firsts.append((packet_a, a_second))
+        played.append(packet_a)
+
+    for packet_a, a_second in firsts:
+        s = packet_a.stream
+        # B: the entry is free 256 cycles after the idle stream took A's second half; the word is
+        # free from A's first symbol on
+        b_entry = case.free_cycle(model.entry_release_cycle(a_second))
+        b_word = case.free_cycle(model.word_release_cycle(packet_a, 0))
+        b_start = max(b_entry + 1 + MIN_LEAD, model.last_sample_cycle(packet_a) + MIN_GAP) + 5
+        packet_b = case.packet(s, b_start, nsym=2, gain=int(case.rng.integers(20, 50)))
+        # C: the entry is free 256 cycles after the stream went idle at the end of A with B at the
+        # head; B's word is free from its last symbol but one
+        c_entry = case.free_cycle(model.entry_release_cycle(model.last_sample_cycle(packet_a) + FRAME))
+        c_word = case.free_cycle(model.word_release_cycle(packet_b, 0))
+        c_start = max(c_entry + 1 + MIN_LEAD, model.last_sample_cycle(packet_b) + MIN_GAP) + 9
+        packet_c = case.packet(s, c_start, gain=int(case.rng.integers(20, 50)))
+        for packet, entry, word in ((packet_b, b_entry, b_word), (packet_c, c_entry, c_word)):
+            first, second = model.encode_descriptor(packet)
+            case.place(entry, s, model.KIND_FIRST_HALF, first)
+            case.place(case.free_cycle(entry + 1), s, model.KIND_SECOND_HALF, second)
+            for offset, data in enumerate(model.encode_symbol_words(packet)):
+                case.place(case.free_cycle(word + offset), s, model.KIND_SYMBOL, data)
+        played += [packet_b, packet_c]
+
+    last = max(model.last_sample_cycle(p) for p in played) + LATENCY + 600
+    case.compare(played, ready + RESUME_BOUND, last)
+    case.counters(last + 8, counts)
+
+
 def xcheck(case):
     """Short run for the four-state simulator: a few packets and APB accesses after reset."""
     ready = case.power_on_release + READY_BOUND
@@ -1325,7 +1428,11 @@ RUNS = {
     "gain_order": (gain_order, 18_000_003, 24),
     "gain_round": (gain_round, 19_000_003, 25),
     "xcheck": (xcheck, 15_000_000, 19),
+    "lanes5": (lanes5, 21_000_007, 26),
 }
+
+# runs for a bench built at another lane count than the package's
+RUN_LANES = {"lanes5": 5}
 
 
 def main():
@@ -1337,7 +1444,7 @@ def main():
     args = parser.parse_args()
     for name in args.runs:
         build, origin, seed = RUNS[name]
-        case = Case(name, origin, seed)
+        case = Case(name, origin, seed, RUN_LANES.get(name, 4))
         build(case)
         case.write_files(pathlib.Path(args.out) / name, windows=not args.without_windows)
         cycles = case.events[-1][0] - origin
