@@ -91,6 +91,51 @@ random-start: $(POPPY_LIST) $(BENCH_CASES)
 	  printf '%-16s seed %-3s %s\n' $$run $$seed $$verdict; \
 	done; done; exit $$status
 
+# ---------------------------------------------------------------- other lane counts
+# The product uses LANES = 4 and the specification accepts 2 to 5. The design
+# and the bench take LANES from the package alone, so a bench at five lanes
+# is built from a copy of rtl/ with that package value
+# (scripts/rtl_variant.py) and runs the cases written for five lanes.
+LANES5_DIR   := $(BUILD)/lanes5
+LANES5_RUNS  := lanes5
+FAULTS_DIR   := $(BUILD)/faults
+BENCH_FAULTS ?= tests/faults.txt
+
+.PHONY: bench-lanes5 bench-faults
+
+$(LANES5_DIR)/src/rtl/common/dls_pkg.sv: $(RTL_SOURCES) scripts/rtl_variant.py
+	python3 scripts/rtl_variant.py --lanes 5 --out $(LANES5_DIR)/src
+
+bench-lanes5: $(LANES5_DIR)/src/rtl/common/dls_pkg.sv
+	@$(MAKE) --no-print-directory bench BENCH_RTL_ROOT=$(LANES5_DIR)/src BENCH_DIR=$(LANES5_DIR)/bench \
+	  BENCH_RUNS="$(LANES5_RUNS)"
+
+# Each row of $(BENCH_FAULTS) is one fault of the RTL in a copy of its own,
+# which its run must fail with errors of the bench's checks. A copy that
+# can't be written, a build failure, a crash or a watchdog end fails the
+# target, as does a list without rows.
+bench-faults:
+	@status=0; n=0; \
+	while IFS='|' read -r run lanes place old new <&3; do \
+	  case "$$run" in ''|'#'*) continue ;; esac; \
+	  n=$$((n + 1)); dir=$(FAULTS_DIR)/$$n; log=$$dir/$$run.log; \
+	  if ! python3 scripts/rtl_variant.py --lanes "$$lanes" --fault "$$place" --old "$$old" --new "$$new" \
+	       --out $$dir/src > /dev/null < /dev/null; then \
+	    echo "fault $$n: no copy written for $$place"; status=1; continue; \
+	  fi; \
+	  if ! $(MAKE) --no-print-directory $$dir/bench/obj/$(BENCH_TOP) BENCH_RTL_ROOT=$$dir/src \
+	       BENCH_DIR=$$dir/bench > $$dir/build.out 2>&1 < /dev/null; then \
+	    tail -20 $$dir/build.out; echo "fault $$n: the bench does not build"; status=1; continue; \
+	  fi; \
+	  $$dir/bench/obj/$(BENCH_TOP) +verilator+seed+1 +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1 < /dev/null; \
+	  grep -E '^(ERROR|MISMATCH|BENCH)' $$log | head -4; \
+	  if grep -q '^BENCH FAIL [0-9]* errors' $$log && grep -qE '^(ERROR|MISMATCH)' $$log; then verdict=seen; \
+	  else verdict=MISSED; status=1; fi; \
+	  echo "fault $$n: $$place '$$old' -> '$$new' at LANES = $$lanes, run $$run: $$verdict"; \
+	done 3< $(BENCH_FAULTS); \
+	if [ $$n -eq 0 ]; then echo "$(BENCH_FAULTS) lists no fault"; status=1; fi; \
+	exit $$status
+
 # ---------------------------------------------------------------- release 1.2
 # The same rules on the copies of rtl/ and tb/ that make eco-src patches,
 # with the run that the change adds. The cases stay those of tests/cases.
