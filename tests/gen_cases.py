@@ -1305,7 +1305,8 @@ def lanes5(case):
     three lanes of one beam play the same waveform at gain 63, whose sum passes the channel range
     and saturates (4.8). One stream in each lane, and stream 959, play three packets back to back
     through their single descriptor entry and symbol word, with each later descriptor and word
-    placed at the release time of 4.11. Stream numbers from 960 are dropped and counted.
+    placed at the release time of 4.11; while the second waits, a further descriptor and a further
+    word for that stream are dropped and counted. Stream numbers from 960 are dropped and counted.
     """
     lanes = case.lanes
     if lanes != 5:
@@ -1378,6 +1379,19 @@ def lanes5(case):
         b_word = case.free_cycle(model.word_release_cycle(packet_a, 0))
         b_start = max(b_entry + 1 + MIN_LEAD, model.last_sample_cycle(packet_a) + MIN_GAP) + 5
         packet_b = case.packet(s, b_start, nsym=2, gain=int(case.rng.integers(20, 50)))
+        # While B waits behind A, a further descriptor finds the stream's only entry taken and a
+        # further word with B's tag and other symbols finds its only word taken: both are dropped
+        # and counted, and B plays its own descriptor and symbols.
+        spare = model.Packet(stream=s, start=b_start + 40, gain=60, symbols=[3], tag=(packet_b.tag + 1) % 16)
+        other = model.Packet(stream=s, start=b_start, symbols=[(v + 1) % 32 for v in packet_b.symbols],
+                             tag=packet_b.tag)
+        spare_first, spare_second = model.encode_descriptor(spare)
+        spare_time = case.free_cycle(b_entry + 64)
+        case.place(spare_time, s, model.KIND_FIRST_HALF, spare_first)
+        case.place(case.free_cycle(spare_time + 1), s, model.KIND_SECOND_HALF, spare_second)
+        case.place(case.free_cycle(b_word + 64), s, model.KIND_SYMBOL, model.encode_symbol_words(other)[0])
+        counts["CNT_DESC_DROP"] += 1
+        counts["CNT_WORD_DROP"] += 1
         # C: the entry is free 256 cycles after the stream went idle at the end of A with B at the
         # head; B's word is free from its last symbol but one
         c_entry = case.free_cycle(model.entry_release_cycle(model.last_sample_cycle(packet_a) + FRAME))
