@@ -111,9 +111,10 @@ bench-lanes5: $(LANES5_DIR)/src/rtl/common/dls_pkg.sv
 	  BENCH_RUNS="$(LANES5_RUNS)"
 
 # Each row of $(BENCH_FAULTS) is one fault of the RTL in a copy of its own,
-# which its run must fail with errors of the bench's checks. A copy that
-# can't be written, a build failure, a crash or a watchdog end fails the
-# target, as does a list without rows.
+# which its run must fail with errors of the bench's checks or a failed
+# assertion of its checkers. A copy that can't be written, a build failure, a
+# crash, a watchdog end or a pass fails the target, as does a list without
+# rows.
 bench-faults:
 	@status=0; n=0; \
 	while IFS='|' read -r run lanes place old new <&3; do \
@@ -128,9 +129,12 @@ bench-faults:
 	    tail -20 $$dir/build.out; echo "fault $$n: the bench does not build"; status=1; continue; \
 	  fi; \
 	  $$dir/bench/obj/$(BENCH_TOP) +verilator+seed+1 +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1 < /dev/null; \
-	  grep -E '^(ERROR|MISMATCH|BENCH)' $$log | head -4; \
-	  if grep -q '^BENCH FAIL [0-9]* errors' $$log && grep -qE '^(ERROR|MISMATCH)' $$log; then verdict=seen; \
-	  else verdict=MISSED; status=1; fi; \
+	  grep -E '^(ERROR|MISMATCH|BENCH)|Assertion failed' $$log | head -4; \
+	  if grep -qE '^BENCH (PASS|FAIL watchdog)' $$log; then verdict=MISSED; \
+	  elif grep -q '^BENCH FAIL [0-9]* errors' $$log && grep -qE '^(ERROR|MISMATCH)' $$log; then verdict=seen; \
+	  elif grep -qE '^(\[[0-9]+\] )?%Error: .*Assertion failed' $$log; then verdict=seen; \
+	  else verdict=MISSED; fi; \
+	  [ $$verdict = seen ] || status=1; \
 	  echo "fault $$n: $$place '$$old' -> '$$new' at LANES = $$lanes, run $$run: $$verdict"; \
 	done 3< $(BENCH_FAULTS); \
 	if [ $$n -eq 0 ]; then echo "$(BENCH_FAULTS) lists no fault"; status=1; fi; \
