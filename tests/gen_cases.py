@@ -273,6 +273,14 @@ class Case:
                          len(playing) + sum(len(group) for group in undecided) + late)
         self.end = max(self.end, last_time)
 
+    def outcomes(self, choices, packets, first_time, last_time):
+        """Window matched against each listed outcome, given as its late count and the packets that play;
+        exactly one may match the output and CNT_LATE."""
+        n_first, n_last = self.sample_range(first_time, last_time)
+        blocks = [(late, model.render(playing, n_first, n_last, lanes=self.lanes)) for late, playing in choices]
+        self._add_window(MODE_HYPOTHESES, n_first, n_last - n_first + 1, blocks, packets)
+        self.end = max(self.end, last_time)
+
     def switch(self, packets, write_time, before, after, first_time, last_time):
         """Window around a register write while samples flow, one outcome for each sample from which
         the new value can apply.
@@ -1307,6 +1315,8 @@ def lanes5(case):
     through their single descriptor entry and symbol word, with each later descriptor and word
     placed at the release time of 4.11; while the second waits, a further descriptor and a further
     word for that stream are dropped and counted. Stream numbers from 960 are dropped and counted.
+    Then the lane priorities of the scheduler and of the symbol queue are judged with five lanes
+    contending (lane_rotation, fetch_rotation).
     """
     lanes = case.lanes
     if lanes != 5:
@@ -1409,6 +1419,156 @@ def lanes5(case):
     last = max(model.last_sample_cycle(p) for p in played) + LATENCY + 600
     case.compare(played, ready + RESUME_BOUND, last)
     case.counters(last + 8, counts)
+    after = lane_rotation(case, last + 64, counts)
+    fetch_rotation(case, after + 64, counts)
+
+
+def lane_rotation(case, time, counts):
+    """The five lanes of a slot become idle in one frame with a descriptor each, in five slots and five
+    frames in a row; the lane priority of specification 4.9 decides which of them play.
+
+    In partition 1, slots 0 to 4, every stream holds a packet without words that starts, and aborts, in
+    frame Fa + j for slot j, and behind it a descriptor that starts in frame Fa + j + 6. The streams of a
+    slot are read one a frame from the first frame in which they are idle, and a read in a frame Fr with
+    Fa + j + 6 < Fr + 3 is late. The first lane read in slot j is the priority lane of that frame, which
+    advances by one lane a frame, so the first lanes of the five slots are five lanes in a row. The
+    outcomes list every phase of the priority, a first read 0 to 3 frames after the abort frame, and a
+    frame of the read that may step by one between two slots (the read cycle of a slot is not fixed by
+    the specification); exactly one must match the output and CNT_LATE.
+    """
+    lanes = case.lanes
+    slots = range(5)
+    delay = 6
+    streams = [[model.stream_number(1, lane, slot, lanes) for lane in range(lanes)] for slot in slots]
+    spacing = 3
+    beats = 2 * 2 * lanes * len(slots)
+    abort_frame = -(-(time + spacing * beats + model.RELEASE_DELAY + 2 * MIN_LEAD) // FRAME)
+
+    aborting, waiting = [], []
+    when = time
+    for j, row in enumerate(streams):
+        for s in row:
+            packet = case.packet(s, FRAME * (abort_frame + j), gain=60)
+            first, second = model.encode_descriptor(packet)
+            when = case.send(when, s, model.KIND_FIRST_HALF, first) + spacing
+            second_time = case.send(when, s, model.KIND_SECOND_HALF, second, deadline=packet.start - MIN_LEAD)
+            when = second_time + spacing
+            aborting.append((packet, second_time))
+            counts["CNT_UNDERRUN"] += 1
+    # each descriptor behind an aborting packet waits for the release of that packet's entry
+    when = max(model.entry_release_cycle(second_time) for _, second_time in aborting)
+    for j, row in enumerate(streams):
+        group = []
+        for s in row:
+            packet = case.packet(s, FRAME * (abort_frame + j + delay) - int(case.rng.integers(0, 32)),
+                                 gain=int(case.rng.integers(24, 63)))
+            when = case.send_descriptor(packet, when, lead=False) + spacing
+            group.append(packet)
+        waiting.append(group)
+    if when + INGRESS_PIPELINE + 64 > FRAME * abort_frame:
+        raise ValueError(f"{case.name}: the waiting descriptors arrive after the first abort")
+    # a word sent before the abort would be stale for the aborting packet, so each goes a frame later
+    for j, group in enumerate(waiting):
+        when = max(when, FRAME * (abort_frame + j + 1) + 8)
+        for packet in group:
+            when = case.send_words(packet, when) + 1
+
+    choices = {}
+    for phase in range(lanes):
+        for first in range(4):
+            for step in range(len(slots) + 1):
+                playing = []
+                for j, group in enumerate(waiting):
+                    read_frame = abort_frame + j + first + (1 if j >= step else 0)
+                    for order in range(lanes):
+                        packet = group[(phase + j + order) % lanes]
+                        if not packet.start_frame < read_frame + order + model.LATE_FRAMES:
+                            playing.append(packet)
+                late = lanes * len(slots) - len(playing)
+                key = frozenset(id(p) for p in playing)
+                if 0 < len(playing) and key not in choices:
+                    choices[key] = (late, playing)
+    starts = [p.start for group in waiting for p in group]
+    first_time = min(starts) + LATENCY - 64
+    # every read is done 12 frames after the first abort frame of its slot; the counter is read after
+    # them, and the window ends after the read
+    last_time = max(starts) + LATENCY + 512
+    case.event(max(starts) + 8 * FRAME, "read_late", addr=REG["CNT_LATE"])
+    case.outcomes(list(choices.values()), lanes * len(slots), first_time, last_time)
+    for name in model.COUNTERS:
+        if name != "CNT_LATE":
+            case.read(last_time + 8, name, counts.get(name, 0), asap=True)
+    # the packets that play run for a symbol, and the next section starts when the last has ended
+    return max(model.last_sample_cycle(p) for group in waiting for p in group) + LATENCY + 600
+
+
+def fetch_rotation(case, time, counts):
+    """The five lanes of a slot wait for their first symbol together, in five slots and five frames in a
+    row; the lane rotation of the symbol queue (specification 4.10) decides which of them start.
+
+    In partition 2, slots 8 to 12, every stream is armed with a one-symbol packet and no word. For slot
+    j the five words arrive two cycles apart in frame Fw + j, at the same cycle of the slot in every
+    frame, and the packets start in frame Fw + j + 4. The queue answers one lane a frame, the priority
+    lane first, and a packet whose symbol is not there at its start aborts and plays nothing. The
+    outcomes list every phase of the priority, a margin of 0 to 3 frames between the first answer and
+    the last that is in time, and each split of the five arrivals between two frames (a slot's
+    look-up cycle is not fixed by the specification); exactly one must match the output. CNT_LATE is
+    cleared before and must stay zero, and CNT_UNDERRUN is cleared and not judged, since it depends on
+    the outcome.
+    """
+    lanes = case.lanes
+    slots = range(8, 13)
+    delay = 4
+    streams = [[model.stream_number(2, lane, slot, lanes) for lane in range(lanes)] for slot in slots]
+    spacing = 3
+    cleared = (1 << model.COUNTERS.index("CNT_LATE")) | (1 << model.COUNTERS.index("CNT_UNDERRUN"))
+    case.write(time, "CNT_CLEAR", cleared)
+    word_frame = -(-(time + 200 + spacing * 2 * lanes * len(slots) + MIN_LEAD + 8 * FRAME) // FRAME)
+
+    waiting = []
+    when = time + 200
+    for j, row in enumerate(streams):
+        group = []
+        for s in row:
+            packet = case.packet(s, FRAME * (word_frame + j + delay) - int(case.rng.integers(0, 32)),
+                                 gain=int(case.rng.integers(24, 63)))
+            when = case.send_descriptor(packet, when) + spacing
+            group.append(packet)
+        waiting.append(group)
+    for j, (slot, group) in enumerate(zip(slots, waiting)):
+        for order, packet in enumerate(group):
+            word = model.encode_symbol_words(packet)[0]
+            case.send(FRAME * (word_frame + j) + slot + 2 * order, packet.stream, model.KIND_SYMBOL, word,
+                      BEAT_EXACT)
+
+    choices = {}
+    for phase in range(lanes):
+        for margin in range(4):
+            for split in range(lanes + 1):
+                playing = []
+                for j, group in enumerate(waiting):
+                    served = []
+                    for frame in range(lanes + 1):
+                        ready = [lane for lane in range(lanes)
+                                 if lane not in served and (lane < split or frame > 0)]
+                        for step in range(lanes):
+                            lane = (phase + j + frame + step) % lanes
+                            if lane in ready:
+                                served.append(lane)
+                                if frame <= margin:
+                                    playing.append(group[lane])
+                                break
+                key = frozenset(id(p) for p in playing)
+                if 0 < len(playing) < lanes * len(slots) and key not in choices:
+                    choices[key] = (0, playing)
+    starts = [p.start for group in waiting for p in group]
+    first_time = min(starts) + LATENCY - 64
+    last_time = max(starts) + LATENCY + 512
+    case.event(max(starts) + 8 * FRAME, "read_late", addr=REG["CNT_LATE"])
+    case.outcomes(list(choices.values()), lanes * len(slots), first_time, last_time)
+    for name in model.COUNTERS:
+        if name != "CNT_UNDERRUN":
+            case.read(last_time + 8, name, 0 if name == "CNT_LATE" else counts.get(name, 0), asap=True)
 
 
 def xcheck(case):
