@@ -94,8 +94,9 @@ random-start: $(POPPY_LIST) $(BENCH_CASES)
 # ---------------------------------------------------------------- other lane counts
 # The product uses LANES = 4 and the specification accepts 2 to 5. The design
 # and the bench take LANES from the package alone, so a bench at five lanes
-# is built from a copy of rtl/ with that package value
-# (scripts/rtl_variant.py) and runs the cases written for five lanes.
+# is built from a copy of the patched sources' rtl/ with that package value
+# (scripts/rtl_variant.py), with their tb/, and runs the cases written for
+# five lanes.
 LANES5_DIR   := $(BUILD)/lanes5
 LANES5_RUNS  := lanes5
 FAULTS_DIR   := $(BUILD)/faults
@@ -103,29 +104,29 @@ BENCH_FAULTS ?= tests/faults.txt
 
 .PHONY: bench-lanes5 bench-faults
 
-$(LANES5_DIR)/src/rtl/common/dls_pkg.sv: $(RTL_SOURCES) scripts/rtl_variant.py
-	python3 scripts/rtl_variant.py --lanes 5 --out $(LANES5_DIR)/src
+$(LANES5_DIR)/src/rtl/common/dls_pkg.sv: $(ECO_SRC)/applied scripts/rtl_variant.py
+	python3 scripts/rtl_variant.py --rtl $(ECO_SRC)/rtl --lanes 5 --out $(LANES5_DIR)/src
 
 bench-lanes5: $(LANES5_DIR)/src/rtl/common/dls_pkg.sv
-	@$(MAKE) --no-print-directory bench BENCH_RTL_ROOT=$(LANES5_DIR)/src BENCH_DIR=$(LANES5_DIR)/bench \
-	  BENCH_RUNS="$(LANES5_RUNS)"
+	@$(MAKE) --no-print-directory bench BENCH_RTL_ROOT=$(LANES5_DIR)/src BENCH_TB_ROOT=$(ECO_SRC) \
+	  BENCH_DIR=$(LANES5_DIR)/bench BENCH_RUNS="$(LANES5_RUNS)"
 
 # Each row of $(BENCH_FAULTS) is one fault of the RTL in a copy of its own,
 # which its run must fail with errors of the bench's checks or a failed
 # assertion of its checkers. A copy that can't be written, a build failure, a
 # crash, a watchdog end or a pass fails the target, as does a list without
 # rows.
-bench-faults:
+bench-faults: eco-src
 	@status=0; n=0; \
 	while IFS='|' read -r run lanes place old new <&3; do \
 	  case "$$run" in ''|'#'*) continue ;; esac; \
 	  n=$$((n + 1)); dir=$(FAULTS_DIR)/$$n; log=$$dir/$$run.log; \
-	  if ! python3 scripts/rtl_variant.py --lanes "$$lanes" --fault "$$place" --old "$$old" --new "$$new" \
-	       --out $$dir/src > /dev/null < /dev/null; then \
+	  if ! python3 scripts/rtl_variant.py --rtl $(ECO_SRC)/rtl --lanes "$$lanes" --fault "$$place" \
+	       --old "$$old" --new "$$new" --out $$dir/src > /dev/null < /dev/null; then \
 	    echo "fault $$n: no copy written for $$place"; status=1; continue; \
 	  fi; \
 	  if ! $(MAKE) --no-print-directory $$dir/bench/obj/$(BENCH_TOP) BENCH_RTL_ROOT=$$dir/src \
-	       BENCH_DIR=$$dir/bench > $$dir/build.out 2>&1 < /dev/null; then \
+	       BENCH_TB_ROOT=$(ECO_SRC) BENCH_DIR=$$dir/bench > $$dir/build.out 2>&1 < /dev/null; then \
 	    tail -20 $$dir/build.out; echo "fault $$n: the bench does not build"; status=1; continue; \
 	  fi; \
 	  $$dir/bench/obj/$(BENCH_TOP) +verilator+seed+1 +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1 < /dev/null; \
