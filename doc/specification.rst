@@ -408,8 +408,8 @@ macro in the same cycle. The write waits in the partition's ingress buffer.
 
 The figures below bound the behaviour at the ports. They follow from section
 4.9 and 4.10 with the ingress pipeline of 12 cycles from the port to the
-queue macros, at most four frames of rotation, and the three-frame late
-limit.
+queue macros, at most ``LANES`` frames of rotation (four in the product,
+five at most), and the three-frame late limit.
 
 ==========================================  ===============================================
 Rule                                        Value

@@ -325,6 +325,96 @@ pipeline have no reset, so they fill during any core reset of the minimum
 length, and ``s_axis_tready`` waits for the partitions besides. A check of
 the fill flag could only restate that it is a four-stage shift register.
 
+3.4 Five lanes
+--------------
+
+The product is built with ``LANES = 4``, and every run above runs that
+build. ``LANES`` is a value of the package ``dls_pkg``, and the sign-off
+command's design check allows a bench no parameter override, so the code
+that another lane count switches on runs in no sign-off run, and the
+sign-off's coverage and mutant figures do not count it. At five lanes that
+code is: one descriptor entry and one symbol word per stream, the lane
+rotations over five lanes, three lanes on beam ``2p``, and stream numbers up
+to 959.
+
+``make bench-lanes5`` writes a copy of the patched sources' ``rtl/`` (those
+of ``make eco-src``, section "Changes of the top") with ``LANES = 5`` into
+``build/lanes5/src`` (``scripts/rtl_variant.py``; the checkout's package
+keeps 4), builds the bench on it with the patched ``tb/`` and runs
+``lanes5``, whose cases ``tests/gen_cases.py`` writes for five lanes. The run
+has 48,136 cycles and three windows:
+
+* a compared window in which every lane of every partition plays (streams
+  768 to 959 among them); the 96 streams of beam 6 play one waveform at gain
+  63, whose sum passes the channel range both ways and saturates
+  (specification 4.8; the generator fails if it does not); one stream in
+  each lane and stream 959 play three packets back to back, the later
+  descriptors and words placed at the release times of specification 4.11;
+  while the second packet waits behind the first, a further descriptor and
+  a further word for its stream must be dropped and counted; beats to
+  streams 960 and 1023 are counted as bad. The counters are then read.
+* ``lane_rotation``: in partition 1, slots 0 to 4, the five lanes of a slot
+  become idle in one frame (their packets abort at the start for lack of
+  words), each with a descriptor waiting, in five frames in a row. The
+  scheduler reads one lane a frame, and the waiting packets start so that
+  only the first reads are in time. The window lists every outcome of the
+  rotation's phase, of a first read 0 to 3 frames after the abort and of a
+  step of the read frame between two slots (100 outcomes); exactly one must
+  match the output and ``CNT_LATE``.
+* ``fetch_rotation``: in partition 2, slots 8 to 12, five armed packets of a
+  slot wait for their first symbol, and their five words arrive two cycles
+  apart in one frame, in five frames in a row. The symbol queue answers one
+  lane a frame, and a packet whose symbol is not there at its start aborts.
+  The window lists every outcome of the rotation's phase, of a margin of 0
+  to 3 frames and of the split of the five arrivals between two look-ups
+  (96 outcomes); exactly one must match. ``CNT_LATE`` must stay zero;
+  ``CNT_UNDERRUN`` depends on the outcome and is not judged here.
+
+``make bench-faults`` builds one such copy for each row of
+``tests/faults.txt``, each with ``LANES = 5`` and one line changed, and
+fails unless the row's run fails with the bench's error lines or a failed
+assertion of its checkers. A row whose line no longer holds its text, a
+bench that does not build, a crash, a watchdog end or a pass fails the
+target. It was seen to fail on a fault that five lanes switch off, on a row
+whose line had moved and on an empty list. The eleven rows and how
+``lanes5`` sees each:
+
+====================================  ========================================  ====================================================
+Place                                 Change                                    Seen as
+====================================  ========================================  ====================================================
+``packet_scheduler.sv`` line 175      ``ENTRIES > 1`` to ``ENTRIES > 0``        the head moves to the entry that the decoder never
+                                                                                writes, so the chains' second and third packets
+                                                                                never play: samples and both drop counters differ
+``packet_scheduler.sv`` line 149      ``ENTRIES == 1`` to ``!= 1``              ``read_on_stored``: arming reads at another address
+``packet_scheduler.sv`` line 211      ``(ENTRIES == 1)`` to ``!= 1``            ``read_on_stored``: stores at another address
+``packet_scheduler.sv`` line 104      ``LANES - 1`` to ``LANES - 2``            ``lane_rotation``: no outcome matches
+``ingress_decoder.sv`` line 160       ``entry < ENTRIES`` to ``<=``             ``store_on_free``: the further descriptor is
+                                                                                stored over the waiting one
+``ingress_decoder.sv`` line 166       ``free_entry`` 0 to 1                     samples and counters differ
+``symbol_queue.sv`` line 72           ``== WORDS`` to ``== 2``                  the further word is taken over the waiting one:
+                                                                                samples differ and no word drop is counted
+``symbol_queue.sv`` line 136          ``WORDS == 1`` to ``!= 1``                samples and counters differ
+``symbol_queue.sv`` line 175          ``(WORDS == 1)`` to ``!= 1``              samples and counters differ
+``symbol_queue.sv`` line 91           ``LANES - 1`` to ``LANES - 2``            ``fetch_rotation``: no outcome matches
+``beam_pair.sv`` line 41              ``(LANES + 1) / 2`` to ``LANES / 2``      samples differ (lane 2 on the wrong beam)
+====================================  ========================================  ====================================================
+
+Three more one-line changes of those lines were tried and no run sees them;
+no output can show them, by the reasoning below (no formal proof was run):
+
+* ``symbol_queue.sv`` line 160, ``WORDS > 1`` to ``WORDS > 0``: a stream's
+  head flag then toggles, but with one word the read address is the stream
+  alone (line 136) and so is the write address (line 175).
+* ``symbol_queue.sv`` line 174, the write word 0 to 1: with one word the write
+  address does not use it.
+* ``ingress_decoder.sv`` line 159, ``entry < ENTRIES`` to ``<=`` for the
+  pending flags: entry 1 is written only through ``write_entry = 1``, which
+  with one entry neither the pending nor the free choice gives, so its state
+  stays free from the reset on and its pending flag stays low.
+
+Both targets run in CI. The lane counts 2 and 3 are built by no bench, and
+no layout, synthesis or sign-off is made at five lanes.
+
 4 Review findings
 =================
 
@@ -404,7 +494,7 @@ rules below.
 =========
 
 ``tools/sim.mk`` holds the targets below. Every target writes its logs to
-``build/bench/``.
+``build/bench/``, except the last two, whose folders are named.
 
 =================  ==============================================================
 Target             Action
@@ -415,6 +505,10 @@ Target             Action
 ``bench-cases``    rebuilds ``tests/cases/`` from the model
 ``xcheck``         the four-state run
 ``random-start``   the reset runs from random contents
+``bench-lanes5``   the bench at ``LANES = 5`` and its run ``lanes5``, in
+                   ``build/lanes5/`` (section 3.4)
+``bench-faults``   each fault of ``tests/faults.txt`` in a copy of its own, in
+                   ``build/faults/`` (section 3.4)
 =================  ==============================================================
 
 A run that fails on the RTL is listed in ``tb/pending`` with its reason. At

@@ -143,6 +143,16 @@ What release 1.2.1 leaves as listed weaknesses (none is a miss of a check):
   products among them; the project's own proof is full), the surviving
   mutants 15, 106 and 108 at the top and 6 and 103 in the partition, and
   no shift-mode view of the partition.
+- The product is built with `LANES = 4`, and the sign-off bench runs that
+  build only (its design check allows no parameter override), so the
+  sign-off's coverage and mutant figures do not count the code that other
+  lane counts switch on. `make bench-lanes5` runs the run `lanes5` on a
+  copy of the patched sources at five lanes, and `make bench-faults` checks
+  that it sees eleven one-line faults of that code (Verification Plan,
+  section 3.4; `lanes_01`); both run in CI. Three more changes of those
+  lines are seen by no run and, by reasoning without a proof, by no
+  output. The lane counts 2 and 3 are built by no bench, and nothing is
+  synthesized, laid out or signed off at five lanes.
 - The compact outline's misses, listed under release 1.3, stay in
   `signoff/pending` beside it.
 
@@ -395,6 +405,8 @@ The figures of this README come from these runs, each with a record in
 - `release_06`: `make signoff SIGNOFF_FLAGS=--release` from a clean
   checkout of `6dd47b5`, both levels of release 1.2.1, then `make handoff`
   and `make check-handoff` in the same clone
+- `lanes_01`: `make bench-lanes5` and `make bench-faults` in the main
+  build folder at `e8aaaee`, with the faults that shaped the run `lanes5`
 - `mend_03`: the view miss's cause and the views' derate correction, the
   output gain mend's mutants, and the top laid out again and signed off
   with `--record`, with every check of `make signoff`, in the main build
@@ -487,6 +499,7 @@ run that gave each. The partition is the one layout of releases 1.0 to
 | Start latency L | at most 192 cycles | 75 cycles | bench `latency` | met |
 | Latency spread over slots | 0 | 0 | bench `latency` | met |
 | Testbench runs | all pass | 14 of 14 on the patched top (`make eco-bench`), 12 in the sign-off bench | `release_06` | met |
+| Testbench at five lanes | all pass, each listed fault seen | `lanes5` passes; 11 of 11 faults of `tests/faults.txt` seen | `lanes_01` | met |
 | Coverage of lines and branches | 90% | partition 98.8% / 96.7%, top 99.3% / 97.8% (the sign-off bench's twelve runs) | `release_06` | met |
 | Mutants caught | 85% overall, 70% control | partition 29/30, 19/20; top 29/30, 18/20 | `release_06` | met, survivors listed |
 | Mutants of the patch sets' lines | 85% overall, 70% control | `dac_iq` 64/74, 43/53; `out_gain` 7/8, no control mutant (N/A) | `release_06` | met, survivors listed |
@@ -516,7 +529,8 @@ run that gave each. The partition is the one layout of releases 1.0 to
 
 What is closed in release 1.2.1: the specification, the reference model,
 the RTL of both levels at full size with `LANES = 4` (768 streams, 90 SRAM
-macros) with the patch sets of the top, the testbench, full scan at both
+macros) with the patch sets of the top, the testbench, the testbench at
+five lanes with its list of faults, full scan at both
 levels, both levels routed to GDS with the partition's GDS placed six times
 at the top, the sign-off of both levels at the release bars with every own
 check of `make signoff` passing, the three layout rules (cell padding,
@@ -567,11 +581,11 @@ release 1.2 and `out_gain` for the output gain defect of release 1.2.1.
 | `rtl/` | frozen RTL by unit, wrappers of the SRAMs, clock gates and synchronizers, the project's macro models |
 | `eco/` | the patch sets of the top's RTL and bench, in the order of `PATCH_SETS`, and the release 1.2 ECO's list of changed registers |
 | `model/` | bit-exact Python reference model and the generator of the constant tables |
-| `tb/`, `tests/` | self-checking top-level testbench, its generated cases and the model tests |
+| `tb/`, `tests/` | self-checking top-level testbench, its generated cases, the model tests and the list of faults that runs must see |
 | `constraints/` | SDC per level and mode |
 | `flow/` | layout flow library and each level's floorplan, pins (with the released top's pin table), power grid, clock and routing stages |
 | `signoff/`, `design.json`, `designs/` | sign-off configurations, the locked limits and the open items (`signoff/pending`) |
-| `scripts/` | the project's own checks (floorplan, reserved tracks, clock layers and insertion, scan shift, flat timing, targets and utilization, pins, boundary paths, views) |
+| `scripts/` | the project's own checks (floorplan, reserved tracks, clock layers and insertion, scan shift, flat timing, targets and utilization, pins, boundary paths, views), and the copies of the RTL at other lane counts or with one fault |
 | `runs/` | table and records of the runs, and the sign-off figures |
 | `tools/` | everything that names a particular tool, with versions and the tool of each step |
 
@@ -592,6 +606,8 @@ check-handoff` checks its views (section Hand-off). With `OUTLINE=compact`
 the same level targets build the compact outline of release 1.3 in
 `build/compact`, and `make signoff-compact` signs it off. `make bench` runs
 the testbench on the frozen sources, `make eco-bench` on the patched ones,
+`make bench-lanes5` on the patched ones at five lanes, `make bench-faults`
+checks that each fault of `tests/faults.txt` fails its run,
 `make check-utilization` judges the partition's floorplan against the
 specification's 63 %, and `python3 -m pytest tests` runs the model tests.
 The tool behind each step is listed in Tools, section 2, in `tools/`. Each
