@@ -90,3 +90,4 @@ ci_19,2026-12-28,both,CI 29 passed 1 listed 0 failed (1961 s) beside release_06,
 release_06,2026-12-28,both,make signoff --release from a clean checkout of 6dd47b5 (release 1.2.1): SIGNOFF PASS beam_pair (29) and downlink_synth (30) at the release bars; every own check passes (exit 0); check-handoff 0 of 670,+17.0,0.0,+9.0,0,0,175356,6dd47b5
 ci_20,2026-12-28,both,CI 29 passed 1 listed 0 failed (1656 s) on an idle machine,,,,,,,be9f540
 lanes_01,2026-12-28,downlink_synth,"bench at five lanes (make bench-lanes5, make bench-faults): lanes5 passes; 11 of 11 listed faults seen",,,,,,,e8aaaee
+ci_21,2026-12-28,both,CI 31 passed 1 listed 0 failed (1586 s) on an idle machine,,,,,,,e97a09e
