@@ -1473,7 +1473,7 @@ def lane_rotation(case, time, counts):
         for packet in group:
             when = case.send_words(packet, when) + 1
 
-    choices = {}
+    choices = []
     for phase in range(lanes):
         for first in range(4):
             for step in range(len(slots) + 1):
@@ -1484,22 +1484,29 @@ def lane_rotation(case, time, counts):
                         packet = group[(phase + j + order) % lanes]
                         if not packet.start_frame < read_frame + order + model.LATE_FRAMES:
                             playing.append(packet)
-                late = lanes * len(slots) - len(playing)
-                key = frozenset(id(p) for p in playing)
-                if 0 < len(playing) and key not in choices:
-                    choices[key] = (late, playing)
-    starts = [p.start for group in waiting for p in group]
-    first_time = min(starts) + LATENCY - 64
-    # every read is done 12 frames after the first abort frame of its slot; the counter is read after
-    # them, and the window ends after the read
-    last_time = max(starts) + LATENCY + 512
-    case.event(max(starts) + 8 * FRAME, "read_late", addr=REG["CNT_LATE"])
-    case.outcomes(list(choices.values()), lanes * len(slots), first_time, last_time)
-    for name in model.COUNTERS:
-        if name != "CNT_LATE":
-            case.read(last_time + 8, name, counts.get(name, 0), asap=True)
+                if playing:
+                    choices.append((lanes * len(slots) - len(playing), playing))
+    judge_outcomes(case, waiting, choices, counts, "CNT_LATE")
     # the packets that play run for a symbol, and the next section starts when the last has ended
     return max(model.last_sample_cycle(p) for group in waiting for p in group) + LATENCY + 600
+
+
+def judge_outcomes(case, waiting, choices, expected, unjudged):
+    """Outcome window over the start of the waiting packets (groups of a slot), from the listed
+    (late count, playing packets) choices with repeated sets of playing packets left out; CNT_LATE is
+    read after every read for arming is done, 8 frames after the last start, and the counters but
+    ``unjudged`` are read after the window."""
+    unique = {}
+    for late, playing in choices:
+        unique.setdefault(frozenset(id(p) for p in playing), (late, playing))
+    starts = [p.start for group in waiting for p in group]
+    last_time = max(starts) + LATENCY + 512
+    case.event(max(starts) + 8 * FRAME, "read_late", addr=REG["CNT_LATE"])
+    case.outcomes(list(unique.values()), sum(len(group) for group in waiting), min(starts) + LATENCY - 64,
+                  last_time)
+    for name in model.COUNTERS:
+        if name != unjudged:
+            case.read(last_time + 8, name, expected.get(name, 0), asap=True)
 
 
 def fetch_rotation(case, time, counts):
@@ -1541,7 +1548,7 @@ def fetch_rotation(case, time, counts):
             case.send(FRAME * (word_frame + j) + slot + 2 * order, packet.stream, model.KIND_SYMBOL, word,
                       BEAT_EXACT)
 
-    choices = {}
+    choices = []
     for phase in range(lanes):
         for margin in range(4):
             for split in range(lanes + 1):
@@ -1558,17 +1565,9 @@ def fetch_rotation(case, time, counts):
                                 if frame <= margin:
                                     playing.append(group[lane])
                                 break
-                key = frozenset(id(p) for p in playing)
-                if 0 < len(playing) < lanes * len(slots) and key not in choices:
-                    choices[key] = (0, playing)
-    starts = [p.start for group in waiting for p in group]
-    first_time = min(starts) + LATENCY - 64
-    last_time = max(starts) + LATENCY + 512
-    case.event(max(starts) + 8 * FRAME, "read_late", addr=REG["CNT_LATE"])
-    case.outcomes(list(choices.values()), lanes * len(slots), first_time, last_time)
-    for name in model.COUNTERS:
-        if name != "CNT_UNDERRUN":
-            case.read(last_time + 8, name, 0 if name == "CNT_LATE" else counts.get(name, 0), asap=True)
+                if 0 < len(playing) < lanes * len(slots):
+                    choices.append((0, playing))
+    judge_outcomes(case, waiting, choices, dict(counts, CNT_LATE=0), "CNT_UNDERRUN")
 
 
 def xcheck(case):
