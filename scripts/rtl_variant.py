@@ -12,8 +12,9 @@ bench take LANES from the package alone, so the copy is the whole variant.
 FILE (a path under rtl/), for a fault that a bench run must see.
 
 The script fails, and writes nothing, when the LANES line is not found
-exactly once, when a fault's line does not hold TEXT exactly once, or when the
-copy would equal the source. The copy's changed files start with a comment
+exactly once, when LANES is outside 2 to 5, when a fault's line does not hold
+TEXT exactly once or NEW equals TEXT, or when neither --lanes nor --fault is
+given. The copy's changed files start with a comment
 that names this script.
 """
 
