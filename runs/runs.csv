@@ -91,3 +91,4 @@ release_06,2026-12-28,both,make signoff --release from a clean checkout of 6dd47
 ci_20,2026-12-28,both,CI 29 passed 1 listed 0 failed (1656 s) on an idle machine,,,,,,,be9f540
 lanes_01,2026-12-28,downlink_synth,"bench at five lanes (make bench-lanes5, make bench-faults): lanes5 passes; 11 of 11 listed faults seen",,,,,,,e8aaaee
 ci_21,2026-12-28,both,CI 31 passed 1 listed 0 failed (1586 s) on an idle machine,,,,,,,e97a09e
+ci_22,2026-12-28,both,CI 31 passed 1 listed 0 failed (1603 s) on an idle machine,,,,,,,b0e909f

@@ -411,9 +411,9 @@ The figures of this README come from these runs, each with a record in
   output gain mend's mutants, and the top laid out again and signed off
   with `--record`, with every check of `make signoff`, in the main build
   folder, at `16d5d09`
-- `ci_21`: `.ci/run` on a fresh clone of `e97a09e`, with an empty `HOME`
-  (`ci_20` passed the same way on `be9f540`, and `ci_19` on `6dd47b5`,
-  beside `release_06`)
+- `ci_22`: `.ci/run` on a fresh clone of `b0e909f`, with an empty `HOME`
+  (`ci_21` passed the same way on `e97a09e`, `ci_20` on `be9f540`, and
+  `ci_19` on `6dd47b5`, beside `release_06`)
 - `release_05`: the same release run at `2e044c8`, before the mend of the
   view correction and of `held_gain`'s reset; `make signoff` exited 2 on
   the mutants of the mend, and `make check-handoff` failed one port
@@ -526,7 +526,7 @@ run that gave each. The partition is the one layout of releases 1.0 to
 | Partition utilization, release 1.3 | starts at 63% | 89.58% by the same measure | `compact_01`, `make check-utilization OUTLINE=compact` | missed, listed |
 | Scan shift through every chain | pattern out unchanged or inverted | 4 partition and 8 top chains, 86,235 flops | `release_06` | met |
 | Equivalence, final netlist to RTL | proved | proved at both levels | `release_06` | met |
-| CI | green, about 30 minutes | 31 passed, 1 listed miss (release 1.3's utilization), 0 failed, 26 minutes on an idle machine | `ci_21` at `e97a09e` | met |
+| CI | green, about 30 minutes | 31 passed, 1 listed miss (release 1.3's utilization), 0 failed, 27 minutes on an idle machine | `ci_22` at `b0e909f` | met |
 
 What is closed in release 1.2.1: the specification, the reference model,
 the RTL of both levels at full size with `LANES = 4` (768 streams, 90 SRAM
